@@ -1,0 +1,31 @@
+// SRAM 256x128 with its clock gate
+module sram_256x128 (
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]   addr,
+  input  logic [127:0]  wdata,
+  output logic [127:0]  rdata
+);
+
+  logic macro_clk;
+
+  // Stop the macro clock between accesses, since its view charges clock energy on every edge
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram_256x128 u_ram (
+    .clk     (macro_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

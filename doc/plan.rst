@@ -1,0 +1,519 @@
+===============================
+ULCL slice design specification
+===============================
+
+The ULCL slice is the uplink classifier and branching point of the edge UPF
+chip. It takes GTP-U headers from session lookup on the west, finds the branch
+of each one from the inner destination address and, for multihomed sessions,
+the inner source prefix, and sends the header on to egress encapsulation on the
+east with the outer header of that branch. The block is one flat level,
+``ulcl``, built on the ASAP7 PDK with a 1.0 GHz core clock. It contains
+23 SRAM macros and about 45,000 standard cells before buffering.
+
+You will find the ports, formats, registers and reset outcomes in the ULCL
+slice interface.
+
+Names
+=====
+
+The names below are used by the constraints and the sign-off limits, so they
+must not change.
+
+=========================  ====================================================
+Item                       Name
+=========================  ====================================================
+Level and top module       ``ulcl``
+Clocks                     ``core_clk`` (port, 1.0 ns), ``ctl_clk`` (generated,
+                           2.0 ns), ``ctl_clk_out`` (forwarded, 2.0 ns)
+Modes                      ``func``, ``shift`` (scan shift, ``core_clk`` at
+                           10 ns)
+Resets                     ``core_rst_n``, ``ctl_rst_n``, both synchronous and
+                           active low
+Shift reach parameter      ``SHIFT_REACH`` in ``ulcl_pkg``, planned at 64 bytes
+=========================  ====================================================
+
+
+Data flow
+=========
+
+A header is a 128-byte window from the start of the outer IP header, sent in
+two 512-bit beats. The block works in slots of two ``core_clk`` cycles. A
+free-running phase bit on the ungated clock marks the even edges. Beat 0 is
+accepted only on an even edge (E0) and beat 1 only on the following odd edge
+(E1), so a sender that keeps ``hdr_in_valid`` asserted delivers one header per
+slot. Because every header enters on the same phase, each SRAM access of a
+header falls on a fixed phase of the slot. Each SRAM is read by lookups on one
+phase only, and the table port writes and reads it on the other phase, so table
+traffic never takes a cycle from a lookup and the throughput of one header per
+slot holds during table writes.
+
+If beat 1 does not arrive on the odd edge after beat 0, beat 0 and its context
+are held and the header completes on a later odd edge. The latency bound is
+stated for a sender without such gaps.
+
+The table below gives the planned stage of each edge, counted from the edge
+that accepts beat 0.
+
+=======  ==================================================  =================
+Edge     Work                                                Unit
+=======  ==================================================  =================
+E0       beat 0, context and metadata registered             ``ingress``
+E1       beat 1 registered, header gets its hold slot,       ``ingress``,
+         context table address captured (odd edge)           ``source_match``
+E2       context entry registered, prefix bank address       ``source_match``
+         captured (bank = context bits 10:8, even edge)
+E2       outer IP, UDP and GTP-U fixed header checked        ``extract``
+E3       prefix word selected from 8 banks and registered    ``source_match``
+E3       extension header chain walked                       ``extract``
+E3+      hold buffer write on an odd edge, through a         ``ingress``
+         register stage, any odd edge before E14
+E4       inner header found, key, source /64, inner length   ``extract``
+         and ``L_old`` registered
+E5       source /64 compared with both prefixes, result      ``source_match``,
+         registered by trie level 0                          ``trie_level``
+E5..E12  trie level k address captured at E(5+k)             ``trie_level`` x 8
+E5       lengths and metadata written to the result store    ``result_store``
+E13      branch and drop reason written to the result store  ``decide``,
+                                                             ``result_store``
+E14      issue: template and hold read addresses captured    ``egress``
+         (even edge), displacement, reach check, lengths
+         and checksum from the template attribute copy
+E15      template word and hold word registered, first       ``rewrite``
+         shifter stages
+E16      last shifter stages, template merge, length and     ``rewrite``
+         checksum fields, output beats registered
+E17      beat 0 transferred on ``hdr_out``                   ``rewrite``
+E18      beat 1 transferred on ``hdr_out``                   ``rewrite``
+=======  ==================================================  =================
+
+Latency from beat 0 in to the last beat out is 18 cycles against the
+specification's bound of 19. The spare cycle can only be spent after the SRAM
+reads of E14 (in ``rewrite``, where the shifter's crossing wires are the known
+risk). A stage added before E14 would move every later SRAM access to the other
+phase of the slot, where the table port writes, so the trie, template and hold
+reads would collide with table traffic. The spare cycle is spent only with a
+reason taken from a timing report.
+
+Each SRAM's read data is registered on the first edge after the read, because
+the table port may access the macro on the next edge and change its output. The
+trie is the one exception: level k's read data passes through the address
+select straight into level k+1's address, and the longest-match carry is
+registered at every level.
+
+A lookup never stalls. Back-pressure from ``hdr_out_ready`` stops the issue
+side only. Headers then wait in the hold buffer (64 entries), and the results of
+up to 64 headers wait in the result store, a flip-flop array indexed by the hold
+slot. ``hdr_in_ready`` falls when the hold buffer has no free entry for a header
+that could still arrive. The egress issues a header only when a registered count
+of free output places covers every beat already issued plus two. The output has
+its register and a four-beat FIFO, six places in all. This is what one issue per
+slot needs with three edges from issue to the output register and the port's
+ready registered once.
+
+
+Units
+=====
+
+SRAMs, clock gates and the clock divider sit behind wrappers. The cell counts
+are the planning estimates from which the outline is derived.
+
+==================  =========================================================  ========
+Unit                Function                                                   Cells
+==================  =========================================================  ========
+``ingress``         beat registers, framing check, slot phase, admission       3,000
+                    against hold buffer occupancy, hold buffer write
+``extract``         outer IPv4 or IPv6, UDP port 2152, GTP-U with optional     6,000
+                    fields and up to four extension headers, inner header.
+                    Every offset is a multiple of 4 bytes, so each field
+                    select is a 32-way word multiplexer
+``trie_level`` x 8  address select, key byte staging, longest-match carry,     2,000
+                    entry parity
+``source_match``    context read, prefix bank read and 8-way select, /64       2,500
+                    compare
+``decide``,         destination match, then source prefix match, else          8,500
+``result_store``    central branch, drop reasons, 64 results
+``egress``          issue against output credit, hold and template reads,      2,500
+                    template attribute copy
+``rewrite``         outer header from the template, lengths, IPv4 checksum,    15,000
+                    shifter, output register and FIFO
+``ctl_regs``,       AXI4-Lite slave on ``ctl_clk``, table word staging,        4,000
+``table_port``      core-side write and readback engine on the idle phase
+``stats``           counters by reason, parity status, interrupt               1,000
+``reset_ctrl``,     reset sampling and sequencing, ``ctl_clk`` divider,        300
+``clock_div``,      per-macro clock gates
+wrappers
+Total                                                                          44,800
+==================  =========================================================  ========
+
+The rewrite moves the inner bytes by the displacement ``d = L_new - L_old``.
+Every header length involved is a multiple of 4 bytes, so ``d`` is too and the
+shifter works on 32-bit words. A template holds at most 64 bytes and the
+shortest outer header that parses is 36 bytes (IPv4, UDP and GTP-U), so growth
+never exceeds 28 bytes whatever the reach. ``SHIFT_REACH`` therefore bounds the
+shrink only, and the shifter covers ``-SHIFT_REACH <= d <= min(SHIFT_REACH,
+28)``. At 64 no valid header is lost: the longest outer header with an inner
+header inside the window is 108 bytes and the shortest template with the QFI
+extension is 44 bytes, which gives d = -64. The specification accepts a reach
+from 48 to 96 after trial synthesis.
+
+The trie has eight levels of stride 8. Each level's table holds 8 nodes of 256
+entries, addressed by ``{node, key byte}``. Level 0's node is 0 for an inner
+IPv4 header and 1 for IPv6. IPv4 resolves in levels 0 to 3 and passes through
+levels 4 to 7 without reads, so both families have the same latency.
+
+The context table holds, for each 11-bit context, the multihomed flag, the
+local and central branch, and the parity of the context's 128-bit prefix word,
+which has no spare bit of its own. A context commit writes the context entry
+and the prefix word in the order in which a lookup reads them. The template
+length and the checksum of its fixed IPv4 fields are kept in a flip-flop copy
+written on the same odd edge as both template macros. The displacement, reach
+check, lengths and checksum are computed at issue from that copy, which is read
+on the same even edge as the macros, so a header never pairs one template
+version with another version's length.
+
+The table port copies the target and the staged word into core-side registers
+before its first write, so a commit either completes or never starts, whatever
+reset arrives.
+
+
+Memories
+========
+
+Sizes are from the macro abstracts of the PDK. Read phase is the phase of
+lookup reads, and the table port uses the other phase.
+
+=============  ====================  =====  ==============  ================  =================================
+Group          Macro                 Count  Size (um)       Read phase        Use
+=============  ====================  =====  ==============  ================  =================================
+Trie L0..L7    ``fakeram7_2048x39``  8      20.33 x 166.6   odd for even k,   child node and longest match so
+                                                            even for odd k    far
+Context        ``fakeram7_2048x39``  1      20.33 x 166.6   odd (E1)          branches, multihomed flag,
+                                                                              prefix parity
+Prefix P0..P7  ``fakeram_256x128``   8      16.72 x 84.0    even (E2)         local and central /64 of each
+                                                                              context
+Template       ``fakeram7_64x256``   2      33.25 x 46.8    even (E14)        outer header bytes 0..31 and
+B0, B1                                                                        32..63 of each branch
+Hold H0..H3    ``fakeram7_64x256``   4      33.25 x 46.8    write odd,        one 1024-bit header window
+                                                            read even (E14)   each entry
+=============  ====================  =====  ==============  ================  =================================
+
+The macro area is 9 x 3,387.0 + 8 x 1,404.5 + 6 x 1,556.1 = 51,055 um2.
+
+Every macro has its pins on one edge (M4, west in R0). The views are typical
+only, so sign-off derates them by 10%: the 218 ps access time becomes 240 ps
+late and 196 ps early, and the 50 ps setup and hold of every input become
+55 ps. Timing figures that rest on these views are estimates. The views charge
+clock pin energy on every edge whether or not ``ce_in`` is high, about 2.7 mW
+per macro at 1 GHz, so every macro clock passes through its own clock gate,
+enabled in cycles in which a lookup or the table port accesses the macro. No
+other gate sits above a macro gate. The PDK ships no simulation model for
+``fakeram7_64x256``, so the project keeps its own with the same ports.
+
+
+Clocks, resets and test
+=======================
+
+Clock gates
+-----------
+
+``core_clk`` enters at the middle of the south edge. Four root gates stop the
+register groups that hold no header: extract (``extract``, ``source_match``),
+trie (``trie_level`` x 8, ``decide``), result (``result_store``) and egress
+(``egress``, ``rewrite`` with the output FIFO). Each gate is enabled from
+registered state, the ``busy`` output of its units, which stays high until every
+valid bit in the group has been cleared by an edge. The template attribute copy
+has its own gate inside ``egress``, enabled by a template write. The slot phase,
+admission, ``hdr_in_ready``, the beat registers, the table port, the counters
+and the reset logic stay on the ungated clock, because an enable taken from
+``hdr_in_valid`` arrives 400 ps into the cycle and cannot reach a root gate in
+time.
+
+No path from the root to a sink passes more than one clock gate, because each
+gate costs about 60 ps at SS of the 350 ps insertion budget.
+
+During core reset and for 2 cycles after it, ``gate_force`` holds every root
+gate and the template copy gate open. Without it the gated registers would miss
+the synchronous reset, because their enables come from the same registers that
+the reset clears. The macro gates are not forced, so a reset never writes a
+table.
+
+Control clock
+-------------
+
+``ctl_clk`` is ``core_clk`` with every second pulse removed by an ICG whose
+enable toggles each cycle. It is defined as a generated clock on the gate
+output with edges 1, 2 and 5 of ``core_clk``, so its rising edges coincide with
+``core_clk`` rising edges and paths between the two clocks are ordinary
+synchronous paths. ``scan_en`` drives the gate's test enable, so shift runs on
+one clock. The same clock leaves the block on ``ctl_clk_out`` for the AXI4-Lite
+master, and the AXI4-Lite budgets count from that pin.
+
+Reset sequence
+--------------
+
+Both reset ports are sampled on ``core_clk`` by a first flip-flop and a fan-out
+register. No synchronizer is needed because both inputs are synchronous to
+``core_clk``. The sequence below is what the RTL implements. The outcomes at
+the ports, edge by edge, are given in the ULCL slice interface.
+
+#. The datapath reset ``rst`` is asserted on the second ``core_clk`` edge after
+   ``core_rst_n`` is seen low and is released 8 cycles after it is seen high
+   again, so even a pulse of one cycle resets the block for 8 cycles. The
+   stretch lets a commit already copied by the table port finish (at most
+   4 cycles) and still leaves the slot phase in reset for several edges.
+#. The divider toggle is held low while the sampled core reset is active, so
+   ``ctl_clk`` and ``ctl_clk_out`` stop. This gives the divider a defined state
+   in a four-state simulation and at power-up.
+#. The slot phase reset ``phase_rst`` and the table port reset are asserted
+   only after a copied commit has finished, and are then released with ``rst``.
+   New commits are refused from the first cycle of core reset. A context commit
+   writes on two edges, and cutting it between them would leave the context
+   with the parity of a prefix word that was never written.
+#. ``gate_force`` stays high while ``rst`` is asserted and for 2 cycles after.
+#. When ``rst`` is released, ``ctl_clk`` restarts while the control reset
+   ``ctl_rst`` is still asserted, and ``ctl_rst`` is released only after
+   2 ``ctl_clk`` edges. The AXI4-Lite slave cannot be reset while its clock is
+   stopped, so it takes its reset on these two edges.
+#. ``ctl_rst_out_n`` follows ``ctl_rst``, registered on ``ctl_clk``, so the
+   master on ``ctl_clk_out`` sees at least two edges in reset after a core
+   reset.
+
+A control reset alone (``ctl_rst_n`` low) is held in a ``core_clk`` register
+until two ``ctl_clk`` edges have seen it, because a pulse of one ``core_clk``
+cycle can fall between two ``ctl_clk`` edges and the master needs two edges in
+reset. It resets the
+control registers, the AXI4-Lite state and the request and acknowledge flags
+between the domains. The datapath, the tables and the counters go on. The
+AXI4-Lite ready and valid outputs are forced low while ``ctl_rst`` is asserted
+or pending, and ``hdr_in_ready`` and ``hdr_out_valid`` are low while ``rst`` is
+asserted, so no port accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+Full scan uses ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``, with 16
+chains stitched after placement. No flip-flop has an asynchronous reset, so
+every one becomes a scan flip-flop. ``scan_en`` opens every clock gate,
+including the macro gates and the divider, and shift runs at 100 MHz.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The specification asks for a 3:2 rectangle at 53% utilization, counting the
+macros and the synthesized cells. The planned outline is derived from the
+estimate of 45,000 cells. The mean cell area is taken as 0.19 um2, which
+assumes that one cell in four is a scan flip-flop (``SDFHx1``, 1.35 x 0.27 um,
+0.36 um2) and that the rest average 0.13 um2.
+
+================================  ===========================================
+Quantity                          Planned value
+================================  ===========================================
+Macro area                        51,055 um2
+Cell area                         45,000 x 0.19 = 8,550 um2
+Core area at 53%                  (51,055 + 8,550) / 0.53 = 112,460 um2
+Width at 3:2                      sqrt(1.5 x 112,460) = 410.7 um
+Height                            410.7 / 1.5 = 273.8 um
+Planned outline                   410 x 275 um (112,750 um2), which holds
+                                  8,700 um2 of cells at 53%
+================================  ===========================================
+
+The macros take 85% of the placed area, so the outline moves little with the
+cell count: 48,000 cells at the same mean would give 413 x 275 um. The outline
+is set from the trial synthesis by the same arithmetic and is fixed at RTL
+freeze.
+
+Rows
+----
+
+.. code-block:: text
+
+                                  north
+     +------+---------------------------------------+---------+
+     |      | T0  T1  T2  T3  T4  T5  T6  T7  CTX    |         |
+     | in-  | trie row, flush with the top edge      | rewrite |
+   W | gress| R0 and MX alternating, 12 um channels  | and     | E
+     | and  +---------------------------------------+ output  |
+     | ex-  | decide, result store, hold write stage, table port|
+     | tract+------------------------+-------+-----+---+-----+
+     |      | P0P1  P2P3  P4P5  P6P7 |  ctl  |     |H0|H1|B0 |
+     |      | prefix pairs           |       |     |H2|H3|B1 |
+     +------+------------------------+-------+-----+---------+
+                          south pins in the control window
+
+=========  ==================================================================  ==========
+Band       Contents                                                            Width (um)
+=========  ==================================================================  ==========
+Top        ingress and extract column 40, nine 2048x39 macros with             410
+           12 um channels (9 x 32.33 = 291), rewrite column 79
+Bottom     ingress and extract column 40, four prefix pairs                    410
+           (4 x (2 x 16.72 + 10) = 174), control and pin window 20,
+           control logic and halos 56, hold and template block
+           (3 x 33.25 + 2 channels = 120)
+Height     trie row 166.6, middle band 24.4, prefix banks 84.0                 275
+=========  ==================================================================  ==========
+
+The trie row follows the lookup from west to east, flush with the top edge
+(y from 108.4 to 275). Every trie macro has its pins on the west edge, with a
+12 um channel on that side for its address select. Every second macro is
+flipped (MX), which puts the read data of level k, in the lower 67 um of an R0
+macro, level with the address pins of level k+1 near the bottom of the MX
+macro. Each hop therefore crosses one macro width and one channel, about 32 um,
+on M5 to M7 over the macro.
+
+The prefix banks stand in pairs. The west bank of each pair is MY and the east
+bank R0, so both pin edges face the shared 10 um channel.
+
+The hold and template macros form a block of three columns by two rows, flush
+with the south and east edges (x 290 to 410). H0 and H2 are MY, the others R0,
+so every pin edge faces one of the two channels, and the 1,536 read bits run
+straight up into the rewrite column. The block is 93.6 um tall against the
+84 um of the prefix band, so it rises about 10 um into the middle band, but
+only under the context macro and the rewrite column, where the band carries no
+through traffic.
+
+The hold write data crosses the die from the ingress column through a register
+stage in the middle band, which costs no latency because the write may take any
+odd edge before E14. It may route over the prefix banks on M6. The middle band
+is the congestion risk of this floorplan and is judged at global route first.
+
+Pins
+----
+
+=====  ==================================================  =====  =============
+Edge   Group                                               Pins   Layers
+=====  ==================================================  =====  =============
+West   ``hdr_in_*``                                        550    M4, M6
+East   ``hdr_out_*``                                       553    M4, M6
+South  ``core_clk``, resets, scan, ``ctl_clk_out``,         145    M5, M7
+       ``ctl_rst_out_n``, ``ctl_irq``, ``s_axi_*``
+North  none
+=====  ==================================================  =====  =============
+
+West and east pins spread over the 275 um edges at about 0.5 um pitch, about
+ten M4 tracks per pin. The south pins sit in the control window and the control
+area beside it (x 214 to 290), about 0.5 um per pin. ``core_clk`` is placed at
+the middle of the south edge, and its trunk rises on M7 over the prefix pair
+below it.
+
+
+Power grid
+==========
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, and the block power
+pins are on M9. M5, M6 and M7 carry local straps, spaced to leave tracks for
+the trie hops and the hold write data, and M1 and M2 carry the cell rails.
+Each macro gets its own grid from its M4 pins up to M5, joined to the straps
+above.
+
+The specification limits static IR drop to 3% per rail, with 5 mW for each
+``fakeram7_2048x39`` and 3 mW for each other macro. The macros then draw
+9 x 5 + 14 x 3 = 87 mW, 45 mW of it in the trie row. Because the drop of the
+chip grid adds to the drop inside the block, the block is planned to use at
+most 2% from its M9 pins to the farthest cell, and the remaining 1% is left to
+the chip grid up to those pins. The sign-off bar of the block stays the
+specification's 3%.
+
+
+Timing budgets
+==============
+
+Trie hop
+--------
+
+Each hop from a trie macro's clock to the next macro's address has one period
+at SS. The typical-only macro views carry the 10% derate.
+
+=================================  ========
+Item                               ps
+=================================  ========
+Period                             1,000
+Setup uncertainty                  -30
+Access time (218 + 10%)            -240
+Address setup (50 + 10%)           -55
+Clock OCV (5% on launch and        -40
+capture, about 350 ps each)
+Left for address select and wire   635
+=================================  ========
+
+The 635 ps carry the address select and about 35 um of wire. Clock skew
+between two adjacent trie macros comes out of the same figure, so with the full
+80 ps skew target the select still has about 555 ps.
+
+Hold is checked on the same nets. The early access time is 218 - 10% = 196 ps
+against 55 ps of hold and 10 ps of hold uncertainty, so the capture clock may
+arrive up to 131 ps after the launch clock before the select delay is counted.
+With the 80 ps skew target this leaves about 50 ps, and the select delay adds to
+it. Hold is also checked at FF, where the access time is shorter and the same
+skew limit applies.
+
+Clock tree
+----------
+
+The core clock is planned as a designed trunk at double width on M6 and M7,
+not the stock tree. The farthest sink is about 205 + 275 = 480 um from the
+root. Each branch has the budget below.
+
+====================================  ========
+Segment                               ps (SS)
+====================================  ========
+Trunk to the branch point             170
+One clock gate, or a matching delay   60
+Leaf tree                             120
+Insertion delay, core                 350
+====================================  ========
+
+Ungated branches get a delay cell in place of the gate, so that gated and
+ungated sinks start from the same arrival. The skew target of 80 ps covers
+flip-flops and SRAM clock pins together, with each macro's internal clock
+latency added to its pin arrival. ``ctl_clk`` branches from the trunk near the
+south pins, passes the divider gate and has an insertion target of 420 ps.
+
+Ports
+-----
+
+The ports have the specification's budgets: 400 ps on the west, 500 ps on the
+east, 400 ps for clock, reset, scan and interrupt, and 1,000 ps each way for
+AXI4-Lite, counted from ``ctl_clk_out`` at its pin. Every output except
+``ctl_clk_out`` comes straight from a register, and every input passes at most
+a small amount of logic before a register.
+
+Critical paths
+--------------
+
+The critical paths are expected in ``extract`` (extension header lengths that
+depend on each other), in the 1024-bit shifter and its crossing wires, and in
+the result store read. They are fixed in the RTL during the trial netlist,
+until placed timing at SS with scan flip-flops, clock gates, OCV and
+uncertainty is within 5% of the period.
+
+
+Targets
+=======
+
+The targets are the specification's. The figures are measured from the runs
+and are not part of this document.
+
+===================================  =============  ==============================
+Target                               Limit          Measured by
+===================================  =============  ==============================
+Core clock at SS (0.63 V, 100 C)     1.0 GHz        sign-off command, ``slack``
+Setup and hold, every mode, slow     >= 0 ps        sign-off command, ``slack``
+and fast corners
+Header interval                      <= 2 cycles    sign-off command, ``goals``
+                                                    (workload run)
+Latency, first beat in to last out   <= 19 cycles   sign-off command, ``goals``
+                                                    (workload run)
+Static IR drop per rail              <= 3%          sign-off command, ``ir``
+Core skew, flip-flops and SRAM       <= 80 ps       project clock tree script
+clock pins
+Insertion delay, core                <= 350 ps      project clock tree script
+Insertion delay, control             <= 420 ps      project clock tree script
+Hold buffer share of cell area       < 10%          project area script
+Idle cell power over full load       <= 15%         project power script
+SLVT share of cells                  <= 32%         project cell script
+Starting utilization                 53%            project floorplan check
+===================================  =============  ==============================

@@ -1,0 +1,34 @@
+// Control clock divider
+module clock_div (
+  input  logic clk_free,
+  input  logic scan_en,
+  input  logic hold,
+  output logic ctl_edge,
+  output logic ctl_clk,
+  output logic ctl_clk_out
+);
+
+  logic toggle;
+
+  // Alternate the enable, and stop it while the core reset is sampled
+  always_ff @(posedge clk_free) begin
+    if (hold)
+      toggle <= 1'b0;
+    else
+      toggle <= ~toggle;
+  end
+
+  // Pass every second core_clk pulse
+  clock_gate u_gate (
+    .clk         (clk_free),
+    .enable      (toggle),
+    .test_enable (scan_en),
+    .gated_clk   (ctl_clk)
+  );
+
+  // Mark the core_clk cycles that end on a ctl_clk edge
+  assign ctl_edge = toggle;
+
+  assign ctl_clk_out = ctl_clk;
+
+endmodule

@@ -10,7 +10,9 @@ module clock_div (
 
   logic toggle;
 
-  // Alternate the enable, and stop it while the core reset is sampled
+  // Alternate the enable, and stop it during the core reset. It stops one
+  // cycle after the reset is sampled, so that a ctl_clk edge sees the request
+  // and closes the AXI handshakes before the clock halts.
   always_ff @(posedge clk_free) begin
     if (hold)
       toggle <= 1'b0;

@@ -3,6 +3,7 @@ module ingress (
   input  logic          clk_free,
   input  logic          rst,
   input  logic          phase_rst,
+  input  logic          reset_seen,
   output logic          edge_even,
   input  logic          hdr_in_valid,
   output logic          hdr_in_ready,
@@ -112,8 +113,10 @@ module ingress (
     end
   end
 
+  // Drop ready as soon as the core reset is sampled, one edge ahead of rst,
+  // so that no beat is taken on the first edge of the reset
   always_ff @(posedge clk_free) begin
-    if (rst | phase_rst) begin
+    if (reset_seen | phase_rst) begin
       hdr_in_ready <= 1'b0;
     end else begin
       hdr_in_ready <= ready_next;

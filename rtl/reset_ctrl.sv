@@ -11,6 +11,7 @@ module reset_ctrl (
   output logic phase_rst,
   output logic gate_force,
   output logic ctl_rst,
+  output logic ctl_domain_rst,
   output logic axi_enable,
   output logic ctl_rst_out_n
 );
@@ -68,7 +69,16 @@ module reset_ctrl (
   always_ff @(posedge clk_free) begin
     ctl_rst       <= ctl_rst_next;
     ctl_edge_seen <= ~ctl_request & ctl_rst & ~ctl_release & (ctl_edge_seen | ctl_edge);
-    axi_enable    <= ~ctl_rst_next;
+  end
+
+  // Close the AXI handshakes on the first ctl_clk edge that sees a reset
+  // request, and reset the control registers one ctl_clk edge later, so that
+  // no transfer completes on an edge at which the slave is being reset.
+  // Both registers are on ctl_clk, because the AXI budgets count from
+  // ctl_clk_out.
+  always_ff @(posedge ctl_clk) begin
+    axi_enable     <= ~(ctl_request | ctl_rst);
+    ctl_domain_rst <= ctl_rst;
   end
 
   // Forward the control reset to the master on ctl_clk_out

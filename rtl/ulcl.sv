@@ -53,6 +53,7 @@ module ulcl (
   logic phase_rst;
   logic gate_force;
   logic ctl_rst;
+  logic ctl_domain_rst;
   logic axi_enable;
 
   // Group clocks
@@ -206,15 +207,16 @@ module ulcl (
     .rst           (rst),
     .phase_rst     (phase_rst),
     .gate_force    (gate_force),
-    .ctl_rst       (ctl_rst),
-    .axi_enable    (axi_enable),
-    .ctl_rst_out_n (ctl_rst_out_n)
+    .ctl_rst        (ctl_rst),
+    .ctl_domain_rst (ctl_domain_rst),
+    .axi_enable     (axi_enable),
+    .ctl_rst_out_n  (ctl_rst_out_n)
   );
 
   clock_div u_clock_div (
     .clk_free    (clk_free),
     .scan_en     (scan_en),
-    .hold        (core_hold),
+    .hold        (rst),
     .ctl_edge    (ctl_edge),
     .ctl_clk     (ctl_clk),
     .ctl_clk_out (ctl_clk_out)
@@ -254,6 +256,7 @@ module ulcl (
     .clk_free        (clk_free),
     .rst             (rst),
     .phase_rst       (phase_rst),
+    .reset_seen      (core_hold),
     .edge_even       (edge_even),
     .hdr_in_valid    (hdr_in_valid),
     .hdr_in_ready    (hdr_in_ready),
@@ -557,7 +560,7 @@ module ulcl (
   // AXI4-Lite registers on ctl_clk
   ctl_regs u_ctl_regs (
     .ctl_clk       (ctl_clk),
-    .ctl_rst       (ctl_rst),
+    .ctl_rst       (ctl_domain_rst),
     .axi_enable    (axi_enable),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

@@ -1,0 +1,67 @@
+# ULCL build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build/ulcl
+NUM_CORES ?= 4
+OPENROAD  ?= openroad
+
+WORK_HOME := $(abspath $(BUILD))
+RESULTS   := $(WORK_HOME)/results/asap7/ulcl/base
+PLACED    := $(RESULTS)/3_3_place_gp.odb
+FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
+
+# The platform sets its own list, so the scan-less DFFHQx4 is barred here on make's command line.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(ORFS_ARGS)
+
+.PHONY: ci bench synth floorplan place early check-floorplan check-floorplan-cases check-place-cases validate clean
+
+# Run every step, so that one failure does not hide the others
+ci:
+	$(MAKE) -k bench place check-floorplan check-floorplan-cases check-place-cases early
+
+bench:
+	signoff run signoff/ulcl.toml --only lock,design,bench
+
+validate:
+	signoff validate signoff/ulcl.toml
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) $(PLACED)
+
+early: $(PLACED)
+	signoff run signoff/ulcl.toml --early $(PLACED)
+
+CHECK_FLOORPLAN = FLOORPLAN_ODB=$(FLOORPLAN) PLACED_ODB=$(PLACED) \
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED)
+	FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN)
+
+# The check must reject this settings file
+check-floorplan-cases: $(PLACED)
+	scripts/expect_failure.sh "ULCL floorplan check: FAIL" \
+		env FLOW_CONFIG=tests/cases/floorplan_bad_settings.mk $(CHECK_FLOORPLAN)
+
+# The place check must reject a constraint that matches nothing
+check-place-cases: $(PLACED)
+	scripts/expect_failure.sh "ULCL place check: constraint:" \
+		$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/place_check_case.tcl ULCL_SDC=$(CURDIR)/tests/cases/unmatched_port.sdc run
+
+$(PLACED):
+	$(ORFS) $(PLACED)
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,68 @@
+# ULCL flow settings for ORFS on ASAP7
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = ulcl
+export DESIGN_NICKNAME  = ulcl
+
+FLOW_DIR    := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+MACRO_DIR    = $(PLATFORM_DIR)
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES     ?= $(PROJECT_DIR)/rtl/ulcl_pkg.sv $(filter-out %/ulcl_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE           = $(FLOW_DIR)/ulcl.sdc
+export ULCL_SDC          ?= $(FLOW_DIR)/ulcl.sdc
+export ULCL_FLOW_DIR      = $(FLOW_DIR)
+
+# Macros
+MACRO_NAMES              = fakeram7_2048x39 fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS   = $(foreach m,$(MACRO_NAMES),$(MACRO_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS   = $(foreach m,$(MACRO_NAMES),$(MACRO_DIR)/lib/NLDM/$(m).lib)
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT and SLVT stays a repair option.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Corners for repair, macros in both since their views are typical only
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 53
+export CORE_ASPECT             = 1.5
+export CORE_MARGIN_UM          = 2.16
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL           = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+# Keep FOOTPRINT_TCL visible at pin placement, which then keeps the pins placed here.
+export KEEP_VARS               = 1
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/macro_halos.tcl
+export MACRO_ROWS_HALO_X       = 2.16
+export MACRO_ROWS_HALO_Y       = 2.16
+export MACRO_PLACE_HALO        = 2.16 2.16
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+export IO_PLACER_H             = M4
+export IO_PLACER_V             = M5
+
+# Placement
+export PLACE_DENSITY           = 0.62
+export GPL_ROUTABILITY_DRIVEN  = 1
+export GPL_TIMING_DRIVEN       = 1
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_check.tcl
+
+# Repair and clock tree
+export HOLD_SLACK_MARGIN       = 20
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
+export SKIP_REPORT_METRICS     = 1
+
+# Routing
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7

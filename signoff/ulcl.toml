@@ -1,0 +1,36 @@
+include = "signoff/ulcl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ulcl/results/asap7/ulcl/base/1_2_yosys.v"
+odb = "build/ulcl/results/asap7/ulcl/base/6_final.odb"
+gds = "build/ulcl/results/asap7/ulcl/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ulcl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ulcl_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
+
+[power]
+workload = "test=workload"

@@ -6,31 +6,8 @@ set die_x1 [ord::dbu_to_microns [$die xMax]]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
 set margin $::env(CORE_MARGIN_UM)
 
-# Expand a bus into its bits, lowest first
-proc bits {name width} {
-  set names {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend names "$name\[$bit\]"
-  }
-  return $names
-}
-
-# West edge, south to north: data bytes, metadata, context, then the handshake
-set west_pins [concat [bits hdr_in_data 512] [bits hdr_in_meta 24] [bits hdr_in_ctx 11] \
-  hdr_in_last hdr_in_valid hdr_in_ready]
-
-# East edge, south to north, in the same arrangement
-set east_pins [concat [bits hdr_out_data 512] [bits hdr_out_meta 24] [bits hdr_out_branch 6] \
-  [bits hdr_out_delta 8] hdr_out_last hdr_out_valid hdr_out_ready]
-
-# South window, west to east: scan inputs, resets, clock, control outputs, AXI4-Lite, scan outputs
-set south_pins [concat [bits scan_in 16] scan_en core_rst_n ctl_rst_n core_clk ctl_clk_out ctl_rst_out_n ctl_irq \
-  s_axi_awvalid s_axi_awready [bits s_axi_awaddr 12] \
-  s_axi_wvalid s_axi_wready [bits s_axi_wdata 32] [bits s_axi_wstrb 4] \
-  s_axi_bvalid s_axi_bready [bits s_axi_bresp 2] \
-  s_axi_arvalid s_axi_arready [bits s_axi_araddr 12] \
-  s_axi_rvalid s_axi_rready [bits s_axi_rdata 32] [bits s_axi_rresp 2] \
-  [bits scan_out 16]]
+# Pin order by edge
+source [file join [file dirname [info script]] pin_order.tcl]
 
 # Keep the header pins clear of the corners by 10 um
 set edge_low [expr {$margin + 10.0}]

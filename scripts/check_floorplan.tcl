@@ -173,16 +173,8 @@ proc pin_center {name} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc bits {name width} {
-  set names {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend names "$name\[$bit\]"
-  }
-  return $names
-}
-set sides [dict create \
-  west [concat [bits hdr_in_data 512] [bits hdr_in_meta 24] [bits hdr_in_ctx 11] hdr_in_last hdr_in_valid hdr_in_ready] \
-  east [concat [bits hdr_out_data 512] [bits hdr_out_meta 24] [bits hdr_out_branch 6] [bits hdr_out_delta 8] hdr_out_last hdr_out_valid hdr_out_ready]]
+source [file join [file dirname [info script]] .. flow pin_order.tcl]
+set sides [dict create west $west_pins east $east_pins]
 set south {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

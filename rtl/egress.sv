@@ -50,6 +50,7 @@ module egress
   output logic [23:0]           header_meta,
   output logic [5:0]            header_branch,
   output logic [7:0]            header_delta,
+  output logic                  output_write,
   output logic                  output_load,
   input  logic                  beat_sent,
   input  logic                  last_sent,
@@ -60,8 +61,10 @@ module egress
   localparam int SHIFT_LIMIT = (SHIFT_REACH + MAX_GROWTH) / 4;
 
   // Template attribute copy, {parity, csum, valid, v6, len}
-  logic        attr_clk;
-  logic [32:0] attr_copy [64];
+  // The copy is a packed vector, so synthesis keeps attr_read as a data
+  // register rather than folding it into a registered read address.
+  logic              attr_clk;
+  logic [63:0][32:0] attr_copy;
 
   // Output credit
   logic [2:0] credit;
@@ -76,9 +79,16 @@ module egress
   logic       issue_valid;
   logic       issue_with_read;
   logic [2:0] issue_drop;
-  logic [4:0] issue_old_words;
+  logic       issue_reach_error;
 
-  // Drop stage, registered at E15
+  // Check stage, registered at E15
+  logic        check_valid;
+  logic        check_with_read;
+  logic [2:0]  check_reason;
+  logic [7:0]  check_parity;
+  logic [63:0] byte_parity;
+
+  // Drop stage, registered at E16
   logic       drop_credit;
 
   // Write the attribute copy on its own clock gate, on the edge that writes both macros
@@ -99,6 +109,8 @@ module egress
   end
 
   // Decide the issue of the head slot
+  // The head entry comes from result_store registers, so the macro enables
+  // and addresses below start at a register.
   assign lookup_drop = read_drop != DROP_NONE;
   assign credit_ok = credit[2] | credit[1];
   assign issue = edge_even & read_ready & ~rst & (lookup_drop | credit_ok);
@@ -142,14 +154,30 @@ module egress
   // while the egress group clock may be stopped. It serves the issue on even
   // edges and the readback on odd edges, so the header pairs this entry with
   // the template word read on the same edge.
+  logic [32:0] attr_selected;
   logic [32:0] attr_read;
+
+  assign attr_selected = attr_copy[template_address];
 
   always_ff @(posedge clk_free) begin
     if (template_enable)
-      attr_read <= attr_copy[template_address];
+      attr_read <= attr_selected;
   end
 
   assign tp_template_attr_rdata = {1'b0, attr_read};
+
+  // Compute the displacement and the reach check before the issue edge
+  // They use the same attribute entry that attr_read takes on that edge, so
+  // the shifter selects at E15 start from registers.
+  logic [4:0]        head_old_words;
+  logic [4:0]        head_new_words;
+  logic signed [7:0] head_shift;
+  logic              head_reach_error;
+
+  assign head_old_words = read_l_old[6:2];
+  assign head_new_words = attr_selected[6:2];
+  assign head_shift = 8'(head_old_words) - 8'(head_new_words) + 8'(GROWTH_WORDS);
+  assign head_reach_error = head_shift < 0 || head_shift > $signed(8'(SHIFT_LIMIT));
 
   // Advance the head slot one edge after its release
   // The result store clears the ready flag of read_slot on the same edge.
@@ -186,44 +214,23 @@ module egress
 
   always_ff @(posedge clk) begin
     issue_drop <= read_drop;
-    issue_old_words <= read_l_old[6:2];
+    issue_reach_error <= head_reach_error;
+    shift_words <= head_shift[SHIFT_BITS-1:0];
+    header_delta <= {6'(head_new_words) - 6'(head_old_words), 2'b00};
     inner_length <= read_inner_len;
     header_meta <= read_meta;
     header_branch <= read_branch;
   end
 
   // Unpack the attributes
-  logic [7:0] issue_parity;
-  logic       issue_template_valid;
-  logic [4:0] issue_new_words;
+  logic issue_template_valid;
 
-  assign issue_parity = attr_read[32:25];
   assign template_csum = attr_read[24:9];
   assign issue_template_valid = attr_read[8];
   assign outer_v6 = attr_read[7];
   assign header_length = attr_read[6:0];
-  assign issue_new_words = attr_read[6:2];
 
-  // Compute the displacement and the reach check
-  logic signed [7:0] shift_signed;
-  logic              reach_error;
-
-  assign shift_signed = 8'(issue_old_words) - 8'(issue_new_words) + 8'(GROWTH_WORDS);
-  assign reach_error = shift_signed < 0 || shift_signed > $signed(8'(SHIFT_LIMIT));
-  assign shift_words = shift_signed[SHIFT_BITS-1:0];
-  assign header_delta = {6'(issue_new_words) - 6'(issue_old_words), 2'b00};
-
-  // Check the template lanes
-  logic [7:0] lane_parity;
-  logic       parity_error;
-
-  for (genvar j = 0; j < 8; j++) begin : g_lane_parity
-    assign lane_parity[j] = ^tp_template_rdata[64*j +: 64];
-  end
-
-  assign parity_error = |(lane_parity ^ issue_parity);
-
-  // Rank the drop reasons
+  // Rank the drop reasons known at issue
   logic [2:0] issue_reason;
 
   always_comb begin
@@ -231,35 +238,75 @@ module egress
       issue_reason = issue_drop;
     else if (!issue_template_valid)
       issue_reason = DROP_TEMPLATE;
-    else if (reach_error)
+    else if (issue_reach_error)
       issue_reason = DROP_REACH;
-    else if (parity_error)
-      issue_reason = DROP_PARITY;
     else
       issue_reason = DROP_NONE;
   end
 
-  // Register the outcome at E15
+  // Register the early outcome and the byte parity of the template word at E15
+  // The attribute parity is copied too, because a table-port access on E15
+  // reloads attr_read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+      check_with_read <= 1'b0;
+      output_write <= 1'b0;
+    end
+    else begin
+      check_valid <= issue_valid;
+      check_with_read <= issue_with_read;
+      output_write <= issue_with_read & (issue_reason == DROP_NONE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_reason <= issue_valid ? issue_reason : DROP_NONE;
+    check_parity <= attr_read[32:25];
+    for (int i = 0; i < 64; i++)
+      byte_parity[i] <= ^tp_template_rdata[8*i +: 8];
+  end
+
+  // Check the template lanes
+  logic [7:0] lane_parity;
+  logic       parity_error;
+
+  for (genvar j = 0; j < 8; j++) begin : g_lane_parity
+    assign lane_parity[j] = ^byte_parity[8*j +: 8];
+  end
+
+  assign parity_error = |(lane_parity ^ check_parity);
+
+  // Cancel the output write of a header with a template parity error
+  // Only the queue pointers in rewrite take this, the beat data are written
+  // from output_write alone.
+  assign output_load = output_write & ~parity_error;
+
+  // Register the outcome at E16
+  logic [2:0] drop_code;
+
+  assign drop_code = (output_write & parity_error) ? DROP_PARITY : check_reason;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_event <= 1'b0;
       drop_reason <= DROP_NONE;
       drop_credit <= 1'b0;
-      output_load <= 1'b0;
       template_parity_error <= 1'b0;
     end
     else begin
-      drop_event <= issue_valid & (issue_reason != DROP_NONE);
-      drop_reason <= issue_valid ? issue_reason : DROP_NONE;
-      drop_credit <= issue_with_read & (issue_reason != DROP_NONE);
-      output_load <= issue_with_read & (issue_reason == DROP_NONE);
-      template_parity_error <= issue_with_read & issue_template_valid & ~reach_error & parity_error;
+      drop_event <= check_valid & (drop_code != DROP_NONE);
+      drop_reason <= drop_code;
+      drop_credit <= check_with_read & (drop_code != DROP_NONE);
+      template_parity_error <= output_write & parity_error;
     end
   end
 
   assign header_sent = last_sent;
 
   // Keep the group clock running until every pulse has cleared
-  assign busy = issue_valid | release_slot | drop_event | drop_credit | output_load | template_parity_error | output_busy;
+  // read_ready is a result_store register, so a header decided while this
+  // group is idle opens the clock for its issue.
+  assign busy = read_ready | issue_valid | release_slot | check_valid | output_write | drop_event | drop_credit | template_parity_error | output_busy;
 
 endmodule

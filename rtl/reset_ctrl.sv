@@ -81,9 +81,10 @@ module reset_ctrl (
     ctl_domain_rst <= ctl_rst;
   end
 
-  // Forward the control reset to the master on ctl_clk_out
+  // Forward the control reset to the master on ctl_clk_out, from the first
+  // ctl_clk edge that sees the request
   always_ff @(posedge ctl_clk) begin
-    ctl_rst_out_n <= ~ctl_rst;
+    ctl_rst_out_n <= ~(ctl_request | ctl_rst);
   end
 
 endmodule

@@ -22,12 +22,14 @@ module result_store (
   output logic        busy
 );
 
-  logic [63:0] ready;
-  logic [5:0]  branch [64];
-  logic [2:0]  drop [64];
-  logic [6:0]  l_old [64];
-  logic [15:0] inner_len [64];
-  logic [23:0] meta [64];
+  // Branch and drop codes are packed vectors, so synthesis keeps the head
+  // registers after the read select instead of moving them to its address.
+  logic [63:0]       ready;
+  logic [63:0][5:0]  branch;
+  logic [63:0][2:0]  drop;
+  logic [6:0]        l_old [64];
+  logic [15:0]       inner_len [64];
+  logic [23:0]       meta [64];
 
   // Store header fields at E5
   always_ff @(posedge clk) begin
@@ -38,12 +40,44 @@ module result_store (
     end
   end
 
-  // Store the decision at E13
+  // Find the slot that is the head after this edge
+  // The head pointer itself is the egress register read_slot, which steps on
+  // the edge that ends the release cycle.
+  logic [5:0] next_slot;
+
+  assign next_slot = read_slot + 6'(release_slot);
+
+  // Hold the drop code one edge before storing it
+  // The code carries the parity check of trie level 7's read data, so it goes
+  // into a single register at E13 and reaches the array at E14, away from the
+  // 64-entry write fan-out.
+  logic       late_valid;
+  logic       late_head;
+  logic [5:0] late_slot;
+  logic [2:0] late_drop;
+
   always_ff @(posedge clk) begin
-    if (result_write) begin
+    if (rst)
+      late_valid <= 1'b0;
+    else
+      late_valid <= result_write;
+  end
+
+  always_ff @(posedge clk) begin
+    late_slot <= result_slot;
+    late_drop <= result_drop;
+    late_head <= result_slot == next_slot;
+  end
+
+  // Store the decision, branch at E13 and drop code at E14
+  always_ff @(posedge clk) begin
+    if (result_write)
       branch[result_slot] <= result_branch;
-      drop[result_slot] <= result_drop;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_valid)
+      drop[late_slot] <= late_drop;
   end
 
   // Track ready slots
@@ -61,15 +95,41 @@ module result_store (
     end
   end
 
+  // Register the head entry
+  // Each load takes the write of the same edge as a bypass. The clock runs on
+  // every edge that changes the arrays or the head pointer, so the registers
+  // always match the head slot.
+  logic       head_ready;
+  logic [5:0] head_branch;
+  logic [2:0] head_drop;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      head_ready <= 1'b0;
+    else
+      head_ready <= ready[next_slot] | (result_write & (result_slot == next_slot));
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_write && result_slot == next_slot)
+      head_branch <= result_branch;
+    else
+      head_branch <= branch[next_slot];
+    if (late_valid && late_slot == next_slot)
+      head_drop <= late_drop;
+    else
+      head_drop <= drop[next_slot];
+  end
+
   // Read the head slot
-  assign read_ready = ready[read_slot];
-  assign read_branch = branch[read_slot];
-  assign read_drop = drop[read_slot];
+  assign read_ready = head_ready;
+  assign read_branch = head_branch;
+  assign read_drop = (late_valid & late_head) ? late_drop : head_drop;
   assign read_l_old = l_old[read_slot];
   assign read_inner_len = inner_len[read_slot];
   assign read_meta = meta[read_slot];
 
   // Open the group clock for every write it is about to take
-  assign busy = early_write | result_write | release_slot;
+  assign busy = early_write | result_write | release_slot | late_valid;
 
 endmodule

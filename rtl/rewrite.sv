@@ -16,6 +16,7 @@ module rewrite
   input  logic [23:0]           header_meta,
   input  logic [5:0]            header_branch,
   input  logic [7:0]            header_delta,
+  input  logic                  output_write,
   input  logic                  output_load,
 
   output logic                  hdr_out_valid,
@@ -100,12 +101,12 @@ module rewrite
     if (outer_v6) begin
       template_filled[8*4 +: 16] = udp_field;
       template_filled[8*44 +: 16] = udp_field;
-      template_filled[8*52 +: 16] = gtp_field;
+      template_filled[8*50 +: 16] = gtp_field;
     end
     else begin
       template_filled[8*2 +: 16] = total_field;
       template_filled[8*24 +: 16] = udp_field;
-      template_filled[8*32 +: 16] = gtp_field;
+      template_filled[8*30 +: 16] = gtp_field;
     end
   end
 
@@ -197,104 +198,89 @@ module rewrite
 
   assign new_side = {staged_meta, staged_branch, staged_delta};
 
-  // Output queue: port register, beat 1 register and a two-header FIFO
-  // Beat 1 of the header at the port waits in next_beat, so the six places
-  // are always filled in pairs and the FIFO holds whole headers.
-  logic [511:0] next_beat;
-  logic [511:0] queue_beat0 [2];
-  logic [511:0] queue_beat1 [2];
-  logic [37:0]  queue_side [2];
-  logic [1:0]   queue_count;
-  logic         queue_read;
-  logic         queue_write;
+  // Output queue of three headers, six beat places
+  // The port drives the beat at the read position through a one-hot select
+  // of registers. hdr_out_ready moves only the read position, the beat count
+  // and the valid and last flags, never the beat registers.
+  logic [511:0]    queue_beat0 [3];
+  logic [511:0]    queue_beat1 [3];
+  logic [37:0]     queue_side [3];
+  logic [2:0]      write_select;
+  logic [2:0]      read_select;
+  logic [7:0][5:0] beat_select;
+  logic [2:0]      beat_count;
+  logic            pop;
 
-  // Pick the header that follows the one at the port
-  logic         queue_empty;
-  logic [511:0] head_beat0;
-  logic [511:0] head_beat1;
-  logic [37:0]  head_side;
+  assign pop = hdr_out_valid & hdr_out_ready;
 
-  assign queue_empty = queue_count == 2'd0;
-  assign head_beat0 = queue_empty ? new_beat0 : queue_beat0[queue_read];
-  assign head_beat1 = queue_empty ? new_beat1 : queue_beat1[queue_read];
-  assign head_side = queue_empty ? new_side : queue_side[queue_read];
+  // Write every new header into the free entry
+  // A cancelled header leaves its copy in a free entry, since write_select
+  // does not move.
+  for (genvar h = 0; h < 3; h++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (output_write && write_select[h]) begin
+        queue_beat0[h] <= new_beat0;
+        queue_beat1[h] <= new_beat1;
+        queue_side[h] <= new_side;
+      end
+    end
+  end
 
-  // Decode the port state
-  // hdr_out_ready only selects the last mux of the port register. The FIFO
-  // and next_beat load without it, so the port input drives about 600 loads.
-  logic port_hold;
-  logic port_first;
-  logic take_queue;
-  logic take_new;
-  logic push_queue;
+  // Drive the port from the read position
+  // beat_select holds one bit per beat place (place 2h + 1 is beat 1 of entry
+  // h), so each data bit is a single AND-OR of six registers. Each 64-bit lane
+  // has its own copy of the select to keep the fan-out per register at 64.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_port_lane
+    logic [5:0] select;
 
-  assign port_hold = hdr_out_valid & ~hdr_out_ready;
-  assign port_first = hdr_out_valid & ~hdr_out_last;
-  assign take_queue = ~port_hold & ~port_first & ~queue_empty;
-  assign take_new = ~port_hold & ~port_first & queue_empty & output_load;
-  assign push_queue = output_load & ~take_new;
+    assign select = beat_select[lane];
+    assign hdr_out_data[64*lane +: 64] = ({64{select[0]}} & queue_beat0[0][64*lane +: 64])
+                                       | ({64{select[1]}} & queue_beat1[0][64*lane +: 64])
+                                       | ({64{select[2]}} & queue_beat0[1][64*lane +: 64])
+                                       | ({64{select[3]}} & queue_beat1[1][64*lane +: 64])
+                                       | ({64{select[4]}} & queue_beat0[2][64*lane +: 64])
+                                       | ({64{select[5]}} & queue_beat1[2][64*lane +: 64]);
 
-  // Move the port register
+    // Rotate each copy from its own value, so synthesis does not merge the
+    // copies back into one register.
+    always_ff @(posedge clk) begin
+      if (rst)
+        beat_select[lane] <= 6'b000001;
+      else if (pop)
+        beat_select[lane] <= {select[4:0], select[5]};
+    end
+  end
+
+  assign {hdr_out_meta, hdr_out_branch, hdr_out_delta} = ({38{read_select[0]}} & queue_side[0])
+                                                       | ({38{read_select[1]}} & queue_side[1])
+                                                       | ({38{read_select[2]}} & queue_side[2]);
+
+  // Move the positions and the count
+  logic [2:0] count_next;
+
+  assign count_next = beat_count + (output_load ? 3'd2 : 3'd0) - 3'(pop);
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      write_select <= 3'b001;
+      read_select <= 3'b001;
+      beat_count <= 3'd0;
       hdr_out_valid <= 1'b0;
       hdr_out_last <= 1'b0;
     end
-    else if (!port_hold) begin
-      hdr_out_valid <= port_first | take_queue | take_new;
-      hdr_out_last <= port_first;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!port_hold) begin
-      if (port_first)
-        hdr_out_data <= next_beat;
-      else
-        hdr_out_data <= head_beat0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!port_hold && !port_first)
-      {hdr_out_meta, hdr_out_branch, hdr_out_delta} <= head_side;
-  end
-
-  // Load beat 1 with the port, and keep it while beat 0 waits
-  always_ff @(posedge clk) begin
-    if (!port_first)
-      next_beat <= head_beat1;
-  end
-
-  // Write every new header into the free FIFO entry
-  // A header that goes straight to the port leaves its copy unused, since
-  // the write pointer does not move.
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      queue_beat0[queue_write] <= new_beat0;
-      queue_beat1[queue_write] <= new_beat1;
-      queue_side[queue_write] <= new_side;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_count <= 2'd0;
-      queue_read <= 1'b0;
-      queue_write <= 1'b0;
-    end
     else begin
-      queue_count <= queue_count + 2'(push_queue) - 2'(take_queue);
-      queue_read <= queue_read ^ take_queue;
-      queue_write <= queue_write ^ push_queue;
+      if (output_load)
+        write_select <= {write_select[1:0], write_select[2]};
+      if (pop && hdr_out_last)
+        read_select <= {read_select[1:0], read_select[2]};
+      if (pop)
+        hdr_out_last <= ~hdr_out_last;
+      beat_count <= count_next;
+      hdr_out_valid <= count_next != 3'd0;
     end
   end
 
   // Report transfers to the credit count and the statistics
-  logic pop;
-
-  assign pop = hdr_out_valid & hdr_out_ready;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_sent <= 1'b0;
@@ -306,6 +292,6 @@ module rewrite
     end
   end
 
-  assign busy = hdr_out_valid | (|queue_count) | beat_sent | last_sent;
+  assign busy = hdr_out_valid | beat_sent | last_sent;
 
 endmodule

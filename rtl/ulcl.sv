@@ -144,6 +144,7 @@ module ulcl (
   logic [23:0]   header_meta;
   logic [5:0]    header_branch;
   logic [7:0]    header_delta;
+  logic          output_write;
   logic          output_load;
   logic          beat_sent;
   logic          last_sent;
@@ -461,6 +462,7 @@ module ulcl (
     .header_meta            (header_meta),
     .header_branch          (header_branch),
     .header_delta           (header_delta),
+    .output_write           (output_write),
     .output_load            (output_load),
     .beat_sent              (beat_sent),
     .last_sent              (last_sent),
@@ -480,6 +482,7 @@ module ulcl (
     .header_meta    (header_meta),
     .header_branch  (header_branch),
     .header_delta   (header_delta),
+    .output_write   (output_write),
     .output_load    (output_load),
     .hdr_out_valid  (hdr_out_valid),
     .hdr_out_ready  (hdr_out_ready),

@@ -20,11 +20,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: ci bench synth floorplan place early check-floorplan check-floorplan-cases check-place-cases validate clean
+.PHONY: ci bench synth floorplan place early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
-	$(MAKE) -k bench place check-floorplan check-floorplan-cases check-place-cases early
+	$(MAKE) -k bench fourstate check-fourstate-cases place check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases early
 
 bench:
 	signoff run signoff/ulcl.toml --only lock,design,bench
@@ -59,6 +59,22 @@ check-floorplan-cases: $(PLACED)
 check-place-cases: $(PLACED)
 	scripts/expect_failure.sh "ULCL place check: constraint:" \
 		$(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/place_check_case.tcl ULCL_SDC=$(CURDIR)/tests/cases/unmatched_port.sdc run
+
+scan-shift: $(PLACED)
+	SCAN_SHIFT_OUT=$(WORK_HOME)/scan_shift scripts/scan_shift.sh $(PLACED)
+
+# The shift simulation must reject a cut chain
+check-scan-cases: $(PLACED)
+	SCAN_SHIFT_OUT=$(WORK_HOME)/scan_shift_case scripts/expect_failure.sh "scan_shift: FAIL in chains 5" \
+		scripts/scan_shift.sh $(PLACED) tests/cases/scan_cut_chain.tcl
+
+fourstate:
+	FOURSTATE_OUT=$(WORK_HOME)/fourstate scripts/fourstate.sh
+
+# The four-state check must reject a control flop without reset
+check-fourstate-cases:
+	FOURSTATE_OUT=$(WORK_HOME)/fourstate_case scripts/expect_failure.sh "fourstate: FAIL" \
+		scripts/fourstate.sh $(CURDIR)/tests/cases/fourstate_unreset_bvalid.patch
 
 $(PLACED):
 	$(ORFS) $(PLACED)

@@ -55,7 +55,7 @@ export IO_PLACER_V             = M5
 export PLACE_DENSITY           = 0.62
 export GPL_ROUTABILITY_DRIVEN  = 1
 export GPL_TIMING_DRIVEN       = 1
-export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_check.tcl
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_hooks.tcl
 
 # Repair and clock tree
 export HOLD_SLACK_MARGIN       = 20

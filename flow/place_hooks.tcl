@@ -1,0 +1,3 @@
+# Hooks after global placement
+source $::env(ULCL_FLOW_DIR)/place_check.tcl
+source $::env(ULCL_FLOW_DIR)/scan_stitch.tcl

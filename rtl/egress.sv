@@ -174,8 +174,17 @@ module egress
   logic signed [7:0] head_shift;
   logic              head_reach_error;
 
+  // Take the length through its own select on the head branch, so the table
+  // port's address mux stays off this path. On an issue edge the table port
+  // never addresses the template, so both selects read the same entry.
+  logic [63:0][4:0] attr_words;
+
+  for (genvar entry = 0; entry < 64; entry++) begin : g_attr_words
+    assign attr_words[entry] = attr_copy[entry][6:2];
+  end
+
   assign head_old_words = read_l_old[6:2];
-  assign head_new_words = attr_selected[6:2];
+  assign head_new_words = attr_words[read_branch];
   assign head_shift = 8'(head_old_words) - 8'(head_new_words) + 8'(GROWTH_WORDS);
   assign head_reach_error = head_shift < 0 || head_shift > $signed(8'(SHIFT_LIMIT));
 

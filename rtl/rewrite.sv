@@ -207,7 +207,7 @@ module rewrite
   logic [37:0]     queue_side [3];
   logic [2:0]      write_select;
   logic [2:0]      read_select;
-  logic [7:0][5:0] beat_select;
+  logic [31:0][5:0] beat_select;
   logic [2:0]      beat_count;
   logic            pop;
 
@@ -228,18 +228,19 @@ module rewrite
 
   // Drive the port from the read position
   // beat_select holds one bit per beat place (place 2h + 1 is beat 1 of entry
-  // h), so each data bit is a single AND-OR of six registers. Each 64-bit lane
-  // has its own copy of the select to keep the fan-out per register at 64.
-  for (genvar lane = 0; lane < 8; lane++) begin : g_port_lane
+  // h), so each data bit is a single AND-OR of six registers. Each 16-bit lane
+  // has its own copy of the select to keep the fan-out per register at 16, so
+  // the path to the east pins has no buffer tree.
+  for (genvar lane = 0; lane < 32; lane++) begin : g_port_lane
     logic [5:0] select;
 
     assign select = beat_select[lane];
-    assign hdr_out_data[64*lane +: 64] = ({64{select[0]}} & queue_beat0[0][64*lane +: 64])
-                                       | ({64{select[1]}} & queue_beat1[0][64*lane +: 64])
-                                       | ({64{select[2]}} & queue_beat0[1][64*lane +: 64])
-                                       | ({64{select[3]}} & queue_beat1[1][64*lane +: 64])
-                                       | ({64{select[4]}} & queue_beat0[2][64*lane +: 64])
-                                       | ({64{select[5]}} & queue_beat1[2][64*lane +: 64]);
+    assign hdr_out_data[16*lane +: 16] = ({16{select[0]}} & queue_beat0[0][16*lane +: 16])
+                                       | ({16{select[1]}} & queue_beat1[0][16*lane +: 16])
+                                       | ({16{select[2]}} & queue_beat0[1][16*lane +: 16])
+                                       | ({16{select[3]}} & queue_beat1[1][16*lane +: 16])
+                                       | ({16{select[4]}} & queue_beat0[2][16*lane +: 16])
+                                       | ({16{select[5]}} & queue_beat1[2][16*lane +: 16]);
 
     // Rotate each copy from its own value, so synthesis does not merge the
     // copies back into one register.

@@ -87,8 +87,11 @@ module table_port (
   assign context_entry  = {^context_fields ^ parity_inject[1], context_fields};
 
   // Sum template bytes 0 to 19 as big-endian words, without the two length and checksum words
+  // The sum and the lane parity are taken from the core-side copy in the cycle
+  // after it is loaded, which keeps the adder off the path from the control
+  // registers. The template access is at least one edge later.
   for (genvar w = 0; w < 10; w++) begin : g_csum_word
-    assign template_byte_word[w] = {staged_word[16*w +: 8], staged_word[16*w+8 +: 8]};
+    assign template_byte_word[w] = {tp_wdata[16*w +: 8], tp_wdata[16*w+8 +: 8]};
   end
 
   assign csum_sum = 19'(template_byte_word[0]) + 19'(template_byte_word[2]) + 19'(template_byte_word[3])
@@ -100,10 +103,10 @@ module table_port (
   // Protect each 64-bit lane of the template
   for (genvar j = 0; j < 8; j++) begin : g_template_parity
     if (j == 0) begin : g_inject
-      assign template_parity[j] = ^staged_word[64*j +: 64] ^ parity_inject[3];
+      assign template_parity[j] = ^tp_wdata[64*j +: 64] ^ parity_inject[3];
     end
     else begin : g_plain
-      assign template_parity[j] = ^staged_word[64*j +: 64];
+      assign template_parity[j] = ^tp_wdata[64*j +: 64];
     end
   end
 
@@ -122,7 +125,7 @@ module table_port (
     endcase
   end
 
-  assign commit_attr = {1'b0, template_parity, csum, attr_valid, attr_v6, attr_len};
+  assign commit_attr = {1'b0, 8'd0, 16'd0, attr_valid, attr_v6, attr_len};
 
   // Acknowledge the request, and drop the flag on either reset
   always_ff @(posedge clk_free) begin
@@ -146,10 +149,19 @@ module table_port (
 
   // Load the word for a commit, and reuse it for readback data, which a reset
   // can then hide without touching a write commit still in flight
+  logic attr_pending;
+
+  always_ff @(posedge clk_free) begin
+    attr_pending <= copy;
+  end
+
   always_ff @(posedge clk_free) begin
     if (copy) begin
       tp_wdata         <= commit_word;
       tp_template_attr <= commit_attr;
+    end
+    else if (attr_pending) begin
+      tp_template_attr[32:9] <= {template_parity, csum};
     end
     else begin
       if (capture_trie)

@@ -113,7 +113,24 @@ module source_match (
   end
 
   assign prefix_selected = bank_rdata[bank_q];
-  assign tp_prefix_rdata = prefix_selected;
+
+  // Register table readback by the banks
+  // The word is held here on the edge after the table read, and the table
+  // port takes it one edge later, so the long wire to the table port starts
+  // from a register.
+  logic         prefix_table_q;
+  logic [127:0] prefix_readback;
+
+  always_ff @(posedge clk_free) begin
+    prefix_table_q <= prefix_table;
+  end
+
+  always_ff @(posedge clk_free) begin
+    if (prefix_table_q)
+      prefix_readback <= prefix_selected;
+  end
+
+  assign tp_prefix_rdata = prefix_readback;
 
   // Register the stage valid
   always_ff @(posedge clk) begin

@@ -62,6 +62,7 @@ module table_port (
   logic         capture_trie;
   logic         capture_ctx;
   logic         capture_prefix;
+  logic         capture_prefix_late;
   logic         capture_template;
   logic [38:0]  trie_read_entry;
   logic         any_request;
@@ -168,7 +169,7 @@ module table_port (
         tp_wdata[63:0] <= {25'd0, trie_read_entry};
       if (capture_ctx)
         tp_wdata[191:128] <= {25'd0, ctx_rdata};
-      if (capture_prefix)
+      if (capture_prefix_late)
         tp_wdata[127:0] <= prefix_rdata;
       if (capture_template) begin
         tp_wdata         <= template_rdata;
@@ -214,12 +215,14 @@ module table_port (
       capture_trie     <= 1'b0;
       capture_ctx      <= 1'b0;
       capture_prefix   <= 1'b0;
+      capture_prefix_late <= 1'b0;
       capture_template <= 1'b0;
     end
     else begin
       capture_trie     <= (|tp_trie_req) & ~tp_we;
       capture_ctx      <= tp_ctx_req & ~tp_we;
       capture_prefix   <= (|tp_prefix_req) & ~tp_we;
+      capture_prefix_late <= capture_prefix;
       capture_template <= tp_template_req & ~tp_we;
     end
   end
@@ -236,7 +239,7 @@ module table_port (
       read_cancel <= 1'b0;
       read_valid  <= 1'b0;
     end
-    else if ((capture_trie || capture_prefix || capture_template) && !read_cancel) begin
+    else if ((capture_trie || capture_prefix_late || capture_template) && !read_cancel) begin
       read_valid <= 1'b1;
     end
   end
@@ -248,7 +251,7 @@ module table_port (
     if (phase_rst)
       active <= 1'b0;
     else
-      active <= copy | first_pending | tp_ctx_req | (any_request & ~tp_we);
+      active <= copy | first_pending | tp_ctx_req | (any_request & ~tp_we) | capture_prefix;
   end
 
   assign commit_active = active;

@@ -61,6 +61,17 @@ set_input_delay -clock ctl_clk_out -min 0 $axi_inputs
 set_output_delay -clock ctl_clk_out -max 1000 $axi_outputs
 set_output_delay -clock ctl_clk_out -min 0 $axi_outputs
 
+# Control reset into the AXI handshakes and the master's reset
+# The core_clk register u_reset_ctrl ctl_rst forces these outputs low because
+# ctl_clk, which clocks their own registers, stops during a core reset. It
+# rises on any core_clk edge when both the slave and the master enter reset,
+# so no transfer depends on when the outputs fall, and it falls only on a
+# ctl_clk edge at which those ctl_clk registers load 0, so the outputs rise
+# from ctl_clk. Only the setup check of these paths is left out; the
+# hold check stays.
+set_false_path -setup -from [get_cells {u_reset_ctrl.ctl_rst$*}] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid ctl_rst_out_n}]
+
 # Resets, scan and interrupt, south
 set south_inputs [get_ports {core_rst_n ctl_rst_n scan_en scan_in[*]}]
 set south_outputs [get_ports {scan_out[*] ctl_irq}]

@@ -76,15 +76,27 @@ module reset_ctrl (
   // no transfer completes on an edge at which the slave is being reset.
   // Both registers are on ctl_clk, because the AXI budgets count from
   // ctl_clk_out.
+  logic axi_open;
+  logic master_run;
+
   always_ff @(posedge ctl_clk) begin
-    axi_enable     <= ~(ctl_request | ctl_rst);
+    axi_open       <= ~(ctl_request | ctl_rst);
     ctl_domain_rst <= ctl_rst;
   end
+
+  // Force the handshakes and the master's reset low from core_clk as well.
+  // ctl_clk stops during a core reset, so at power-up the two registers above
+  // may never be clocked before the reset and hold any value. ctl_rst is
+  // known within three core_clk edges. It falls only on the ctl_clk edge at
+  // which both registers load 0, so the outputs still rise on a ctl_clk edge.
+  assign axi_enable = axi_open & ~ctl_rst;
 
   // Forward the control reset to the master on ctl_clk_out, from the first
   // ctl_clk edge that sees the request
   always_ff @(posedge ctl_clk) begin
-    ctl_rst_out_n <= ~(ctl_request | ctl_rst);
+    master_run <= ~(ctl_request | ctl_rst);
   end
+
+  assign ctl_rst_out_n = master_run & ~ctl_rst;
 
 endmodule

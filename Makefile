@@ -4,10 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/ulcl
 NUM_CORES ?= 4
 OPENROAD  ?= openroad
+PYTHON_EXE ?= python3
 
 WORK_HOME := $(abspath $(BUILD))
 RESULTS   := $(WORK_HOME)/results/asap7/ulcl/base
 PLACED    := $(RESULTS)/3_3_place_gp.odb
+REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 
 # The platform sets its own list, so the scan-less DFFHQx4 is barred here on make's command line.
@@ -20,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: ci bench synth floorplan place early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases validate clean
+.PHONY: ci bench synth floorplan place early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
@@ -75,6 +77,20 @@ fourstate:
 check-fourstate-cases:
 	FOURSTATE_OUT=$(WORK_HOME)/fourstate_case scripts/expect_failure.sh "fourstate: FAIL" \
 		scripts/fourstate.sh $(CURDIR)/tests/cases/fourstate_unreset_bvalid.patch
+
+# Placement with timing repair, the figure of merit before the clock tree
+place-timing: $(REPAIRED)
+
+$(REPAIRED):
+	$(ORFS) place_repair_timing
+
+place-report: $(REPAIRED)
+	ULCL_REPORT_FILE=$(WORK_HOME)/place_report.txt $(ORFS) RUN_SCRIPT=$(CURDIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report run
+
+picture: $(REPAIRED)
+	ULCL_PICTURE_ODB=$(REPAIRED) ULCL_PICTURE_DUMP=$(WORK_HOME)/layout_dump.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/layout_dump.txt $(WORK_HOME)/ulcl_placed.png
 
 $(PLACED):
 	$(ORFS) $(PLACED)

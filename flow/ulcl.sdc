@@ -67,9 +67,11 @@ set_output_delay -clock ctl_clk_out -min 0 $axi_outputs
 # rises on any core_clk edge when both the slave and the master enter reset,
 # so no transfer depends on when the outputs fall, and it falls only on a
 # ctl_clk edge at which those ctl_clk registers load 0, so the outputs rise
-# from ctl_clk. Only the setup check of these paths is left out; the
-# hold check stays.
-set_false_path -setup -from [get_cells {u_reset_ctrl.ctl_rst$*}] \
+# from ctl_clk. It is the only core_clk launch point that reaches these six
+# ports. The exception names the clock rather than the register, because the
+# scan swap rebuilds every flop after this file is read. Only the setup check
+# is left out; the hold check stays.
+set_false_path -setup -from [get_clocks core_clk] \
   -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid ctl_rst_out_n}]
 
 # Resets, scan and interrupt, south

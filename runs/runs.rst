@@ -6,8 +6,10 @@ Every run of the flow that decided something is listed here, newest last.
 Setup slack is at the slow corner (SS, 5% OCV, 30 ps uncertainty) and hold
 slack is the worst of the slow and fast corners, both from OpenSTA on the
 flow's SDC, with placement parasitics before the clock tree and ideal clocks.
+Where a run went on to the flow's timing repair after detailed placement
+(make place-timing), the repaired figures follow the arrow.
 Overflow and DRC counts are given once a run reaches global and detailed
-routing. Area is the standard-cell area reported at detailed placement.
+routing. Area is the design area (macros and standard cells) at global placement.
 
 .. list-table::
    :header-rows: 1
@@ -42,3 +44,33 @@ routing. Area is the standard-cell area reported at detailed placement.
      - n/a
      - 63,710 with macros
      - `place-1 and place-2 <place-pins.rst>`_
+   * - place-3
+     - 0f7dddf
+     - detailed placement
+     - -70.5
+     - -1.83
+     - -12.3
+     - n/a
+     - n/a
+     - 63,771
+     - `place-3 to place-5 <place-issue.rst>`_
+   * - place-4
+     - c224f38
+     - placement timing repair
+     - -108.2 -> +0.0
+     - -3.75 -> 0.0
+     - -12.3 -> +0.0
+     - n/a
+     - n/a
+     - 63,952
+     - `place-3 to place-5 <place-issue.rst>`_
+   * - place-5
+     - 05b1ff1
+     - placement timing repair
+     - -82.8 -> -2.3
+     - -1.85 -> -0.006
+     - -12 -> 0.0
+     - n/a
+     - n/a
+     - 64,207
+     - `place-3 to place-5 <place-issue.rst>`_

@@ -17,6 +17,7 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set flops 0
+array set flavour {SL 0 L 0 R 0}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,6 +34,9 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+    incr flavour($vt)
+  }
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
   }
@@ -45,6 +49,7 @@ puts $report [format "macros          %.0f um2" $macro_area]
 puts $report [format "standard cells  %d, %.0f um2" $cells $cell_area]
 puts $report [format "utilization     %.1f%% (macros and cells over the core)" [expr {100.0 * ($macro_area + $cell_area) / ($core_w * $core_h)}]]
 puts $report [format "flops           %d scan, %d without scan" $scan_flops $flops]
+puts $report [format "threshold       SLVT %d (%.1f%%), LVT %d, RVT %d" $flavour(SL) [expr {100.0 * $flavour(SL) / $cells}] $flavour(L) $flavour(R)]
 
 # Macro placement
 puts $report "\nmacro                                     master              x (um)   y (um)  orient"

@@ -6,8 +6,9 @@ The plan of the slice was reviewed against the customer's requirements before
 design work started, and again after the first corrections. Each row gives a
 case that failed on the plan, its severity, the fix now in the ULCL slice
 design specification or the ULCL slice interface, and the testbench run
-(``+test=NAME``) or flow run that shows the fix. Rows DR-17 onward were found
-while the specification was written.
+(``+test=NAME``) or flow run that shows the fix. Rows DR-17 to DR-23 were
+found while the specification was written, and DR-24 onward in
+implementation.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ while the specification was written.
        five beats for four places.
      - high
      - Issue against a registered count of free output places, with an output
-       register and a four-beat FIFO (six places).
+       queue of three headers (six beat places).
      - ``backpressure``
    * - DR-5
      - The trie row sat at y 110 to 277 in a 275 um core, and the bottom row
@@ -181,15 +182,15 @@ while the specification was written.
        the middle band under trie levels 6 and 7, where the hold write data
        crosses.
      - low
-     - The block is flush with the south-east corner (x 290 to 410), under
-       the context macro and the rewrite column.
+     - The block is flush with the south-east corner (x 302.6 to 422.4),
+       under the context macro and the rewrite column.
      - floorplan and global route
    * - DR-20
      - The 145 south pins in the 20 um control window need a 0.14 um pitch,
        under three M5 tracks per pin.
      - low
-     - South pins spread over the control window and the control area
-       beside it (x 214 to 290), about 0.5 um per pin.
+     - South pins spread over the whole window between the last prefix pair
+       and the hold block, about 45 um wide, about 0.3 um per pin.
      - floorplan and global route
    * - DR-21
      - A control reset of one ``core_clk`` cycle is seen by one ``ctl_clk``
@@ -215,3 +216,32 @@ while the specification was written.
      - ``hdr_in_ready`` is cleared from the sampled core reset, one edge
        earlier, so it is low at every reset edge.
      - ``core_reset``
+   * - DR-24
+     - The rewrite filled the GTP-U length at template bytes 32..33 (IPv4
+       outer) and 52..53 (IPv6 outer). GTP-U starts at byte 28 or 48, so
+       those bytes are the TEID, and every output header carried a wrong
+       TEID and the template's stale length.
+     - high
+     - The GTP-U length is filled at bytes 30..31 and 50..51.
+     - ``drops``, ``families`` (every output byte compared)
+   * - DR-25
+     - The AXI4-Lite handshake gate was a ``core_clk`` register. Launched on
+       an odd edge, it had 1.0 ns to the next ``ctl_clk_out`` edge, all of it
+       the AXI4-Lite output budget, so the five ready and valid outputs
+       failed setup.
+     - high
+     - The gate is a ``ctl_clk`` register that falls on the first
+       ``ctl_clk`` edge that sees a reset request. The control registers take
+       the reset one ``ctl_clk`` edge later.
+     - run place-1
+   * - DR-26
+     - At power-up the block is held in core reset while ``ctl_clk`` is
+       stopped, so the ``ctl_clk`` registers behind the AXI4-Lite ready and
+       valid outputs and ``ctl_rst_out_n`` are never clocked and can hold
+       any value through the reset, for example ``wready`` and ``rvalid``
+       high.
+     - high
+     - Both outputs are also gated by the ``core_clk`` control reset
+       register. Its setup path to the ports is a written exception in the
+       constraints.
+     - bench runs from random power-up states, four-state Icarus run

@@ -2,7 +2,8 @@
 ULCL slice integration notes
 ==============================
 
-The slice ``ulcl`` is one flat hard block, 410 x 275 um as planned, placed
+The slice ``ulcl`` is one flat hard block with a core of 422.4 x 281.9 um
+(runs place-1 and place-2), placed
 between session lookup on the west and egress encapsulation on the east. The
 outline is fixed at RTL freeze. Signals use M1 to M7 inside the block, and M8
 and M9 carry its power mesh, so you must not route top-level signals over it.
@@ -29,29 +30,41 @@ The budget is the time the top level may use outside the pin. For the west
 group, the path from the launching register in session lookup to the block pin
 must fit in 400 ps of the 1.0 ns period. For the east group, the path from the
 pin to the capturing register in egress, with its setup, must fit in 500 ps.
-Inside the block every output comes from a register and every input reaches a
-register through a small amount of logic. Each port is specified with a
+Inside the block every input reaches a register through a small amount of
+logic, and every output comes from a register, through at most a one-hot
+select of registers (``hdr_out_*``) or a gate with the control reset
+(AXI4-Lite ready and valid, ``ctl_rst_out_n``). Each port is specified with a
 ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
 
 Pin order
 =========
 
-The floorplan script places the pins by query and lists them in its report.
 The exact coordinates are in the pin report of the placed design, which is
-delivered with the routed database. The intended order on the west and east
-edges is:
+delivered with the routed database. Both header edges have the same order
+from south to north, so session lookup and egress can route to the block
+without crossings:
 
-* data bits in ascending byte order from the south end, bytes 0 to 31 of the
-  beat below the control group and bytes 32 to 63 above it, with no other
-  signal between them,
-* control signals at the centre of the edge (``valid``, ``ready``, ``last``,
-  ``ctx`` and ``meta`` on the west, ``valid``, ``ready``, ``last``, ``meta``,
-  ``branch`` and ``delta`` on the east).
+=====  ================================================================
+Edge   Order from south to north
+=====  ================================================================
+West   ``hdr_in_data`` bits 0 to 255, ``hdr_in_ctx``, ``hdr_in_meta``
+       bits 0 to 11, ``hdr_in_valid``, ``hdr_in_last``, ``hdr_in_ready``,
+       ``hdr_in_meta`` bits 12 to 23, ``hdr_in_data`` bits 256 to 511
+East   ``hdr_out_data`` bits 0 to 255, ``hdr_out_branch``,
+       ``hdr_out_delta``, ``hdr_out_meta`` bits 0 to 11,
+       ``hdr_out_valid``, ``hdr_out_last``, ``hdr_out_ready``,
+       ``hdr_out_meta`` bits 12 to 23, ``hdr_out_data`` bits 256 to 511
+South  ``scan_in``, ``scan_en``, ``core_rst_n``, ``ctl_rst_n``,
+       ``core_clk``, ``ctl_clk_out``, ``ctl_rst_out_n``, ``ctl_irq``,
+       the AXI4-Lite channels (AW, W, B, AR, R), ``scan_out``, from west
+       to east
+=====  ================================================================
 
-Both header edges use the same order, so session lookup and egress can route to
-the block without crossings. The south pins sit in the control window east of
-the prefix banks, and ``core_clk`` is placed at the middle of the south edge.
+Buses are placed lowest bit first. The handshakes sit at the middle of the
+west and east edges because they steer both halves of the data bus inside the
+block. The south pins sit in the window between the prefix banks and the hold
+and template macros, east of the middle of the south edge.
 
 
 Control clock and reset
@@ -62,12 +75,17 @@ from the block's own divider. The AXI4-Lite budgets count from that pin, so do
 not re-time the bus on ``core_clk``. ``ctl_clk_out`` stops while a core reset
 is in effect.
 
-``ctl_rst_out_n`` is the synchronous reset for the master, registered on
-``ctl_clk_out``. After every reset it is low for at least two
-``ctl_clk_out`` rising edges, counted after a core reset from the restart of
-the clock. Use it as the master's
-reset, because the master cannot take a reset while its clock is stopped. At
-power-up it is unknown until the first ``ctl_clk_out`` edge.
+``ctl_rst_out_n`` is the synchronous reset for the master, launched on
+``ctl_clk_out``. Use it as the master's reset, because the master cannot take
+a reset while its clock is stopped. It falls on the first ``ctl_clk_out``
+edge after a reset request, so the master samples it low from the next edge
+at the latest.
+It stays low at every ``ctl_clk_out`` edge until the control domain of the
+block is released, and it rises on the same edge as the block's AXI4-Lite
+ready outputs are enabled. After a core reset it is low through the whole
+reset, also at power-up from the second ``core_clk`` edge of the reset, and
+the master sees at least three reset edges once the clock restarts. The
+exact edges are given in the ULCL slice interface.
 
 
 Reset rules
@@ -77,9 +95,9 @@ Reset rules
   low. Drive them from registers on ``core_clk``.
 * A core reset resets the whole block, including the control domain. A pulse
   of any length is stretched to at least 8 cycles inside the block.
-* A control reset of any length keeps ``ctl_rst_out_n`` low for at least two
-  ``ctl_clk_out`` rising edges, so you can use it for the master after either
-  reset.
+* A control reset of any length keeps ``ctl_rst_out_n`` low for at least
+  three ``ctl_clk_out`` rising edges after ``ctl_rst_n`` is released, so you
+  can use it for the master after either reset.
 * A core reset can end the output between beat 0 and beat 1 of a header. The
   downstream unit must discard a beat 0 that is not followed by its beat 1,
   or take the same reset.

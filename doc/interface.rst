@@ -14,7 +14,10 @@ is big-endian, ``{byte[o], byte[o+1]}``.
 Ports
 =====
 
-Every output except ``ctl_clk_out`` is driven by a register. Budgets are the
+Every output except ``ctl_clk_out`` is driven by a register or, for
+``hdr_out_data``, ``hdr_out_meta``, ``hdr_out_branch`` and ``hdr_out_delta``,
+by a one-hot select of registers. The AXI4-Lite ready and valid outputs and
+``ctl_rst_out_n`` are also forced low by the control reset. Budgets are the
 external delays, counted from the clock named in the table: from the mean
 arrival of ``core_clk`` at the registers for the core ports, and from
 ``ctl_clk_out`` at its pin for AXI4-Lite. In the shift mode every port is held
@@ -272,10 +275,10 @@ Outer family    Bytes            Value
 IPv4            2..3             total length T = L + n
 IPv4            10..11           header checksum, ~fold(csum + T)
 IPv4            24..25           UDP length, L - 20 + n
-IPv4            32..33           GTP-U length, L - 36 + n
+IPv4            30..31           GTP-U length, L - 36 + n
 IPv6            4..5             payload length, L - 40 + n
 IPv6            44..45           UDP length, L - 40 + n
-IPv6            52..53           GTP-U length, L - 56 + n
+IPv6            50..51           GTP-U length, L - 56 + n
 ==============  ===============  ==============================================
 
 ``fold`` adds the carries above bit 15 back into the low 16 bits until none is
@@ -401,8 +404,9 @@ The counters are 32 bits wide and wrap. They and PARITY_STATUS are cleared by
 a core reset only. The RW registers, TABLE_RDATA, TABLE_RATTR and TABLE_RCSUM
 read 0 after either reset. HEADERS_IN counts at the edge that accepts beat 1,
 HEADERS_OUT one cycle after beat 1 of the header is transferred on ``hdr_out``,
-and the drop counters at the issue of the header. When the block is idle, HEADERS_IN equals HEADERS_OUT plus the
-four header drop counters.
+and the drop counters three edges after the header is issued to the output
+(E17 for a header issued at E14). When the block is idle, HEADERS_IN equals
+HEADERS_OUT plus the four header drop counters.
 
 ``ctl_irq`` is the registered OR of PARITY_STATUS and IRQ_ENABLE, bit by bit.
 
@@ -467,15 +471,14 @@ Let R be the first ``core_clk`` edge at which ``core_rst_n`` is sampled low
 and H the first later edge at which it is sampled high. The core reset is in
 effect at edges R+2 through H+8, so a pulse of any length resets the block for
 at least 8 edges. The first edge after the reset is F = H+9, and F is an even
-edge. The control clock restarts with its first rising edge at F+1, and its
-next rising edges are F+3 and F+5.
+edge.
 
 ===========================  =====================================================
 Where                        Outcome
 ===========================  =====================================================
 ``hdr_in`` at R, R+1         Transfers take place as usual, and their headers are
                              lost to the reset.
-``hdr_in``, reset edges      ``hdr_in_ready`` is low.
+``hdr_in``, R+2 to F+1       ``hdr_in_ready`` is low. It falls on R+1.
 ``hdr_out`` at R+2           A beat already offered may still be transferred.
 ``hdr_out``, R+3 to H+8      ``hdr_out_valid`` is low. A header whose beat 0 was
                              transferred gets no beat 1.
@@ -484,18 +487,26 @@ Counters, PARITY_STATUS      Cleared.
 Table commit in flight       A commit already copied completes (at most 4 cycles)
                              before the table port takes the reset. A command not
                              yet copied is dropped.
-``ctl_clk_out``              No rising edge from R+2 to F.
-Control domain               Reset on the edges F+1 and F+3, as by a control
-                             reset.
-``ctl_rst_out_n``            Low after F+1 and high again after F+5, so the master
-                             samples it low on two edges. It keeps its value while
-                             the clock is stopped, and is unknown at power-up until
-                             F+1.
-AXI4-Lite                    No handshake completes before F+5.
-First cycles after reset     ``hdr_in_ready`` is low in the cycles that end on F
-                             and F+1 and high in the cycle that ends on F+2. A
+``ctl_clk_out``              If it was running, exactly one rising edge at R+1 or
+                             R+2. No rising edge from R+3 to F. It restarts with
+                             rising edges at F+1, F+3, F+5 and so on.
+AXI4-Lite ready and valid    Low from R+1, also at power-up. Let Q be the
+outputs                      ``ctl_clk_out`` edge at R+1 or R+2. A handshake at
+                             Q = R+1 completes as usual. At Q = R+2 the slave
+                             takes no transfer, although the master may still
+                             sample a ready or valid output high there, so such a
+                             transfer is lost. No handshake completes from Q
+                             to F+5.
+Control registers            Reset at F+3 and F+5, and also at F+1 when Q = R+2.
+``ctl_rst_out_n``            Low from R+1 to F+5, also at power-up, and high
+                             after F+5. The master samples it low at every
+                             ``ctl_clk_out`` edge after Q up to F+5, so at least
+                             on F+1, F+3 and F+5.
+First cycles after reset     ``hdr_in_ready`` is high first in the cycle that
+                             ends on F+2. A
                              beat 0 offered from the first cycle after the reset
-                             is accepted at F+2. ``hdr_out_valid`` stays low
+                             is accepted at F+2. The first AXI4-Lite handshake
+                             can complete at F+7. ``hdr_out_valid`` stays low
                              until a header has passed the pipeline.
 ===========================  =====================================================
 
@@ -508,26 +519,38 @@ Control reset
 
 A control reset alone (``ctl_rst_n`` low, ``core_rst_n`` high) resets the
 AXI4-Lite slave, the RW registers, the readback registers and the request and
-acknowledge flags between the domains. It stays in effect while ``ctl_rst_n``
-is sampled low and then for two more ``ctl_clk_out`` rising edges, so even a
-pulse of one ``core_clk`` cycle resets the control domain on two edges. The
-datapath, the tables, the counters and PARITY_STATUS go on as before.
+acknowledge flags between the domains. The datapath, the tables, the counters
+and PARITY_STATUS go on as before.
+
+Let C be the first ``core_clk`` edge at which ``ctl_rst_n`` is sampled low and
+D the first later edge at which it is sampled high. Let Q be the first
+``ctl_clk_out`` rising edge at or after C+1 (Q is C+1 or C+2), and K1, K2, K3
+and K4 the first four ``ctl_clk_out`` rising edges after D. A pulse of one
+``core_clk`` cycle has D = C+1.
 
 ===========================  =====================================================
 Where                        Outcome
 ===========================  =====================================================
-AXI4-Lite, during the reset  ``awready``, ``wready``, ``arready``, ``bvalid`` and
-                             ``rvalid`` are low. A response not yet taken is lost.
-``ctl_rst_out_n``            Low after the first ``ctl_clk_out`` edge that sees the
-                             reset, for at least two ``ctl_clk_out`` rising edges.
+AXI4-Lite ready and valid    Low from C+1. A handshake at Q = C+1 completes as
+outputs                      usual. At Q = C+2 the slave takes no transfer,
+                             although the master may still sample a ready or
+                             valid output high there, so such a transfer is
+                             lost. No handshake completes from Q to K3. A
+                             response not yet taken is lost.
+Control registers            Reset at every ``ctl_clk_out`` edge from the second
+                             one at or after C+2 through K3, so at least on K2
+                             and K3.
+``ctl_rst_out_n``            Low from C+1 and high after K3. The master samples
+                             it low at every ``ctl_clk_out`` edge after Q up to
+                             K3, so at least on K1, K2 and K3.
 ``ctl_irq``                  Low, because IRQ_ENABLE is cleared.
 Table commit in flight       A commit already copied completes. A command not yet
                              copied is dropped. busy reads 0 after the reset.
 Readback in flight           Lost. TABLE_RDATA reads 0.
 ``hdr_in``, ``hdr_out``      Unaffected. Headers keep flowing at full rate.
-First cycle after the reset  An AXI4-Lite request may be accepted at the first
-                             ``ctl_clk_out`` edge after the reset has ended, and a
-                             new command waits for any copied commit to finish.
+First cycle after the reset  The first AXI4-Lite handshake can complete at K4,
+                             and a new command waits for any copied commit to
+                             finish.
 ===========================  =====================================================
 
 When both resets are asserted, the core reset sequence applies. Once both are

@@ -7,8 +7,10 @@ chip. It takes GTP-U headers from session lookup on the west, finds the branch
 of each one from the inner destination address and, for multihomed sessions,
 the inner source prefix, and sends the header on to egress encapsulation on the
 east with the outer header of that branch. The block is one flat level,
-``ulcl``, built on the ASAP7 PDK with a 1.0 GHz core clock. It contains
-23 SRAM macros and about 45,000 standard cells before buffering.
+``ulcl``, built on the ASAP7 PDK with a 1.0 GHz core clock. Synthesis gives
+85,284 cells (runs place-1 and place-2), and about 86,000 after the changes
+to the issue path (runs place-3 to place-5). Both counts include the 23 SRAM
+macros and 29 clock gates.
 
 You will find the ports, formats, registers and reset outcomes in the ULCL
 slice interface.
@@ -74,14 +76,16 @@ E5       source /64 compared with both prefixes, result      ``source_match``,
 E5..E12  trie level k address captured at E(5+k)             ``trie_level`` x 8
 E5       lengths and metadata written to the result store    ``result_store``
 E13      branch and drop reason written to the result store  ``decide``,
-                                                             ``result_store``
-E14      issue: template and hold read addresses captured    ``egress``
-         (even edge), displacement, reach check, lengths
-         and checksum from the template attribute copy
-E15      template word and hold word registered, first       ``rewrite``
-         shifter stages
-E16      last shifter stages, template merge, length and     ``rewrite``
-         checksum fields, output beats registered
+         (trie level 7's drop code at E14)                   ``result_store``
+E14      issue from the head registers: template and hold    ``egress``
+         read addresses captured (even edge), displacement,
+         reach check and delta registered from the
+         attribute entry read on this edge
+E15      template word, hold word and template lane parity   ``egress``,
+         registered, first shifter stages                    ``rewrite``
+E16      last shifter stages, template merge, length and     ``rewrite``,
+         checksum fields, output queue written unless the    ``egress``
+         template parity drops the header, drop registered
 E17      beat 0 transferred on ``hdr_out``                   ``rewrite``
 E18      beat 1 transferred on ``hdr_out``                   ``rewrite``
 =======  ==================================================  =================
@@ -105,17 +109,33 @@ side only. Headers then wait in the hold buffer (64 entries), and the results of
 up to 64 headers wait in the result store, a flip-flop array indexed by the hold
 slot. ``hdr_in_ready`` falls when the hold buffer has no free entry for a header
 that could still arrive. The egress issues a header only when a registered count
-of free output places covers every beat already issued plus two. The output has
-its register and a four-beat FIFO, six places in all. This is what one issue per
-slot needs with three edges from issue to the output register and the port's
-ready registered once.
+of free output places covers every beat already issued plus two. The output is
+a queue of three headers, six beat places in all. This is what one issue per
+slot needs with three edges from issue to the queue write and the port's ready
+registered once.
+
+The queue has no separate port register. ``hdr_out_data``, ``hdr_out_meta``,
+``hdr_out_branch`` and ``hdr_out_delta`` are a one-hot AND-OR select of the
+queue registers, and every 16-bit lane has its own copy of the select register,
+so that a select drives 16 gates and the path to the east pins needs no buffer
+tree. ``hdr_out_valid`` and ``hdr_out_last`` are registers. ``hdr_out_ready``
+moves only the read select, the beat count and the valid and last flags,
+never the beat registers, because it arrives 500 ps into the cycle.
+
+The issue path starts from registers. The result store keeps the ready flag,
+branch and drop code of the head slot in registers, loaded for the next head
+with a bypass from the decision write of the same edge. The drop code of trie
+level 7 carries the parity check of that level's read data, so it is held one
+edge and written into the store at E14, with a bypass for the head.
 
 
 Units
 =====
 
 SRAMs, clock gates and the clock divider sit behind wrappers. The cell counts
-are the planning estimates from which the outline is derived.
+below are the planning estimates. The synthesized design is much larger, as
+explained after the table, and the outline is derived from the synthesized
+area.
 
 ==================  =========================================================  ========
 Unit                Function                                                   Cells
@@ -131,11 +151,11 @@ Unit                Function                                                   C
 ``source_match``    context read, prefix bank read and 8-way select, /64       2,500
                     compare
 ``decide``,         destination match, then source prefix match, else          8,500
-``result_store``    central branch, drop reasons, 64 results
+``result_store``    central branch, drop reasons, 64 results, head registers
 ``egress``          issue against output credit, hold and template reads,      2,500
                     template attribute copy
 ``rewrite``         outer header from the template, lengths, IPv4 checksum,    15,000
-                    shifter, output register and FIFO
+                    shifter, three-header output queue
 ``ctl_regs``,       AXI4-Lite slave on ``ctl_clk``, table word staging,        4,000
 ``table_port``      core-side write and readback engine on the idle phase
 ``stats``           counters by reason, parity status, interrupt               1,000
@@ -144,6 +164,13 @@ Unit                Function                                                   C
 wrappers
 Total                                                                          44,800
 ==================  =========================================================  ========
+
+The estimate counted logic and missed the storage. The result store, the
+output queue, the template attribute copy and the table staging and commit
+registers are wide flip-flop arrays, and the ASAP7 library has no flip-flop
+with an enable, so every register that holds its value also costs a
+multiplexer. This is why synthesis gives about 86,000 cells (runs place-3 to
+place-5) against the estimate of 45,000.
 
 The rewrite moves the inner bytes by the displacement ``d = L_new - L_old``.
 Every header length involved is a multiple of 4 bytes, so ``d`` is too and the
@@ -156,6 +183,17 @@ header inside the window is 108 bytes and the shortest template with the QFI
 extension is 44 bytes, which gives d = -64. The specification accepts a reach
 from 48 to 96 after trial synthesis.
 
+Trial synthesis of the full design with the same flow gave 84,221 cells at a
+reach of 48, 86,225 at 64 and 86,206 at 96, macros and clock gates included
+(runs synth-48, synth-64 and synth-96). No value in the accepted range brings
+the design near the specification's estimate of 48,000 cells. The word
+shifter is small next to the storage listed above, so a reach of 48 saves
+2,004 cells (2.3%), and it would drop valid headers whose outer header
+shrinks by more than 48 bytes (the case of DR-9 in the ULCL slice design
+review).
+``SHIFT_REACH`` therefore stays at 64, the smallest reach that loses no valid
+header.
+
 The trie has eight levels of stride 8. Each level's table holds 8 nodes of 256
 entries, addressed by ``{node, key byte}``. Level 0's node is 0 for an inner
 IPv4 header and 1 for IPv6. IPv4 resolves in levels 0 to 3 and passes through
@@ -167,13 +205,23 @@ which has no spare bit of its own. A context commit writes the context entry
 and the prefix word in the order in which a lookup reads them. The template
 length and the checksum of its fixed IPv4 fields are kept in a flip-flop copy
 written on the same odd edge as both template macros. The displacement, reach
-check, lengths and checksum are computed at issue from that copy, which is read
-on the same even edge as the macros, so a header never pairs one template
-version with another version's length.
+check and delta are registered at the issue edge E14 from the attribute entry
+that is read on that edge, together with the macros, so a header never pairs
+one template version with another version's length. The length reaches the
+displacement through its own select on the head branch. This keeps the table
+port's address multiplexer off the path, and it reads the same entry because
+the table port never addresses the template on an issue edge. The template
+lane parity is registered at E15, and a parity drop cancels the queue write at
+E16. Every drop, whatever its reason, is registered at E16, and the drop counters
+count it from that register.
 
 The table port copies the target and the staged word into core-side registers
 before its first write, so a commit either completes or never starts, whatever
-reset arrives.
+reset arrives. The template checksum and lane parity are computed from that
+copy in the cycle after it is loaded, one edge before the earliest template
+write. A prefix word read back is registered by the prefix banks on the edge
+after the read and taken by the table port one edge later, so the long wire to
+the table port starts from a register.
 
 
 Memories
@@ -216,10 +264,10 @@ Clocks, resets and test
 Clock gates
 -----------
 
-``core_clk`` enters at the middle of the south edge. Four root gates stop the
+``core_clk`` enters in the south pin window. Four root gates stop the
 register groups that hold no header: extract (``extract``, ``source_match``),
 trie (``trie_level`` x 8, ``decide``), result (``result_store``) and egress
-(``egress``, ``rewrite`` with the output FIFO). Each gate is enabled from
+(``egress``, ``rewrite`` with the output queue). Each gate is enabled from
 registered state, the ``busy`` output of its units, which stays high until every
 valid bit in the group has been cleared by an edge. The template attribute copy
 has its own gate inside ``egress``, enabled by a template write. The slot phase,
@@ -256,14 +304,19 @@ register. No synchronizer is needed because both inputs are synchronous to
 ``core_clk``. The sequence below is what the RTL implements. The outcomes at
 the ports, edge by edge, are given in the ULCL slice interface.
 
+#. ``hdr_in_ready`` is cleared on the first edge after ``core_rst_n`` is
+   seen low, one edge ahead of the datapath reset, so no beat is taken on an
+   edge at which the ingress registers take the reset.
 #. The datapath reset ``rst`` is asserted on the second ``core_clk`` edge after
    ``core_rst_n`` is seen low and is released 8 cycles after it is seen high
    again, so even a pulse of one cycle resets the block for 8 cycles. The
    stretch lets a commit already copied by the table port finish (at most
    4 cycles) and still leaves the slot phase in reset for several edges.
-#. The divider toggle is held low while the sampled core reset is active, so
-   ``ctl_clk`` and ``ctl_clk_out`` stop. This gives the divider a defined state
-   in a four-state simulation and at power-up.
+#. The divider toggle is held low while ``rst`` is asserted, so ``ctl_clk``
+   and ``ctl_clk_out`` stop one cycle after the core reset is sampled. The
+   ``ctl_clk`` edge in that cycle sees the reset request and closes the
+   AXI4-Lite handshakes before the clock halts. Holding the toggle also gives
+   the divider a defined state in a four-state simulation and at power-up.
 #. The slot phase reset ``phase_rst`` and the table port reset are asserted
    only after a copied commit has finished, and are then released with ``rst``.
    New commits are refused from the first cycle of core reset. A context commit
@@ -273,20 +326,38 @@ the ports, edge by edge, are given in the ULCL slice interface.
 #. When ``rst`` is released, ``ctl_clk`` restarts while the control reset
    ``ctl_rst`` is still asserted, and ``ctl_rst`` is released only after
    2 ``ctl_clk`` edges. The AXI4-Lite slave cannot be reset while its clock is
-   stopped, so it takes its reset on these two edges.
-#. ``ctl_rst_out_n`` follows ``ctl_rst``, registered on ``ctl_clk``, so the
-   master on ``ctl_clk_out`` sees at least two edges in reset after a core
-   reset.
+   stopped, so it takes its reset on the edges that follow.
 
-A control reset alone (``ctl_rst_n`` low) is held in a ``core_clk`` register
-until two ``ctl_clk`` edges have seen it, because a pulse of one ``core_clk``
-cycle can fall between two ``ctl_clk`` edges and the master needs two edges in
-reset. It resets the
-control registers, the AXI4-Lite state and the request and acknowledge flags
-between the domains. The datapath, the tables and the counters go on. The
-AXI4-Lite ready and valid outputs are forced low while ``ctl_rst`` is asserted
-or pending, and ``hdr_in_ready`` and ``hdr_out_valid`` are low while ``rst`` is
-asserted, so no port accepts a transfer while the logic behind it is in reset.
+The control reset request is the sampled ``ctl_rst_n`` or the core reset. The
+``core_clk`` register ``ctl_rst`` follows the request and is held until two
+``ctl_clk`` edges have seen it, because a pulse of one ``core_clk`` cycle can
+fall between two ``ctl_clk`` edges. ``ctl_rst`` is released only on a
+``ctl_clk`` edge. On the ``ctl_clk`` side, two registers fall on the first
+``ctl_clk`` edge that sees the request: the AXI4-Lite handshake gate, which
+holds ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` low, and
+the register that drives ``ctl_rst_out_n``. The control registers take
+``ctl_rst`` through a further ``ctl_clk`` register, one ``ctl_clk`` edge
+later, so that no transfer completes on an edge at which the slave is being
+reset. The gate and ``ctl_rst_out_n`` are on ``ctl_clk`` because the
+AXI4-Lite budgets count from ``ctl_clk_out``. A gate launched from
+``core_clk`` would have no time left on the odd edges.
+
+Both outputs are also gated by ``ctl_rst`` itself. ``ctl_clk`` stops during a
+core reset, so at power-up the two ``ctl_clk`` registers may never be clocked
+before the reset and can hold any value. ``ctl_rst`` is set on the edge
+after the core reset is sampled, so the outputs are low through
+a core reset even at power-up. The setup check from ``ctl_rst`` to these six
+ports is a written exception in the constraints. ``ctl_rst`` rises when both
+the slave and the master enter reset, so no transfer depends on when the
+outputs fall, and it falls only on a ``ctl_clk`` edge at which the
+``ctl_clk`` registers load 0, so the outputs rise from ``ctl_clk``. The hold
+check stays.
+
+A control reset alone resets the control registers, the AXI4-Lite state and
+the request and acknowledge flags between the domains. The datapath, the
+tables and the counters go on. ``hdr_in_ready`` and ``hdr_out_valid`` are low
+while ``rst`` is asserted, so no port accepts a transfer while the logic
+behind it is in reset.
 
 Scan
 ----
@@ -304,27 +375,33 @@ Outline
 -------
 
 The specification asks for a 3:2 rectangle at 53% utilization, counting the
-macros and the synthesized cells. The planned outline is derived from the
-estimate of 45,000 cells. The mean cell area is taken as 0.19 um2, which
-assumes that one cell in four is a scan flip-flop (``SDFHx1``, 1.35 x 0.27 um,
-0.36 um2) and that the rest average 0.13 um2.
+macros and the synthesized cells. The floorplan script derives the core from
+the synthesized netlist. It sums the macro area and the standard-cell area,
+with every D flip-flop counted at the size of its scan twin (``DFFHQNx1`` at
+the area of ``SDFHx1``), because the flops are swapped to scan flops at the
+floorplan. The core is then snapped to whole sites and rows. The core must
+also be at least as tall as the trie row above the two rows of hold and
+template macros with their halos, and it grows at the same aspect if it is
+not.
 
-================================  ===========================================
-Quantity                          Planned value
-================================  ===========================================
-Macro area                        51,055 um2
-Cell area                         45,000 x 0.19 = 8,550 um2
-Core area at 53%                  (51,055 + 8,550) / 0.53 = 112,460 um2
-Width at 3:2                      sqrt(1.5 x 112,460) = 410.7 um
-Height                            410.7 / 1.5 = 273.8 um
-Planned outline                   410 x 275 um (112,750 um2), which holds
-                                  8,700 um2 of cells at 53%
-================================  ===========================================
+=================================  ==========================================
+Quantity                           Value (runs place-1 and place-2)
+=================================  ==========================================
+Synthesized cells                  85,284, including 23 macros and 29 clock
+                                   gates (16,199 flip-flops)
+Macro area                         51,055 um2
+Standard-cell area, scan size      about 12,000 um2
+Core area at 53%                   (51,055 + 12,000) / 0.53 = 118,970 um2
+Width at 3:2                       sqrt(1.5 x 118,970) = 422.4 um
+Height, snapped to rows            281.9 um
+Utilization of the placed core     52.95%
+=================================  ==========================================
 
-The macros take 85% of the placed area, so the outline moves little with the
-cell count: 48,000 cells at the same mean would give 413 x 275 um. The outline
-is set from the trial synthesis by the same arithmetic and is fixed at RTL
-freeze.
+Runs place-3 to place-5 synthesized about 86,000 cells and kept a core of
+about 423 x 282 um.
+
+The macros take 81% of the placed area, so the outline moves little with the
+cell count. The outline is fixed at RTL freeze.
 
 Rows
 ----
@@ -347,17 +424,17 @@ Rows
 =========  ==================================================================  ==========
 Band       Contents                                                            Width (um)
 =========  ==================================================================  ==========
-Top        ingress and extract column 40, nine 2048x39 macros with             410
-           12 um channels (9 x 32.33 = 291), rewrite column 79
-Bottom     ingress and extract column 40, four prefix pairs                    410
-           (4 x (2 x 16.72 + 10) = 174), control and pin window 20,
-           control logic and halos 56, hold and template block
-           (3 x 33.25 + 2 channels = 120)
-Height     trie row 166.6, middle band 24.4, prefix banks 84.0                 275
+Top        ingress and extract column 40, nine 2048x39 macros with             422.4
+           12 um channels (9 x 32.33 = 291), rewrite column 91.4
+Bottom     ingress and extract column 40, four prefix pairs with 5.4 um        422.4
+           gaps (4 x (2 x 16.72 + 10 + 5.4) = 199.4), control logic and
+           pin window 63.2, hold and template block
+           (3 x 33.25 + 2 channels = 119.8)
+Height     trie row 166.6, middle band 31.3, prefix banks 84.0                 281.9
 =========  ==================================================================  ==========
 
 The trie row follows the lookup from west to east, flush with the top edge
-(y from 108.4 to 275). Every trie macro has its pins on the west edge, with a
+(y from 115.3 to 281.9). Every trie macro has its pins on the west edge, with a
 12 um channel on that side for its address select. Every second macro is
 flipped (MX), which puts the read data of level k, in the lower 67 um of an R0
 macro, level with the address pins of level k+1 near the bottom of the MX
@@ -368,12 +445,19 @@ The prefix banks stand in pairs. The west bank of each pair is MY and the east
 bank R0, so both pin edges face the shared 10 um channel.
 
 The hold and template macros form a block of three columns by two rows, flush
-with the south and east edges (x 290 to 410). H0 and H2 are MY, the others R0,
-so every pin edge faces one of the two channels, and the 1,536 read bits run
-straight up into the rewrite column. The block is 93.6 um tall against the
-84 um of the prefix band, so it rises about 10 um into the middle band, but
-only under the context macro and the rewrite column, where the band carries no
-through traffic.
+with the south and east edges (x 302.6 to 422.4). All six are R0, so every pin
+edge faces the 10 um channel or the control area on its west side, and the
+1,536 read bits run straight up into the rewrite column. The block is two
+macro heights and a halo tall, more than the 84 um of the prefix band, so it
+rises into the middle band, but only under the context macro and the rewrite
+column, where the band carries no through traffic.
+
+The ingress and extract registers are kept in the west column by an inclusive
+region that reaches from the west edge to the halo of the first macro. Left
+free, the placer pulls them about 250 um east towards the hold buffer, and
+every header bit then crosses the die twice. The hold write stage is left out
+of the region, so it can sit in the middle band on its way to the hold
+macros.
 
 The hold write data crosses the die from the ingress column through a register
 stage in the middle band, which costs no latency because the write may take any
@@ -393,11 +477,33 @@ South  ``core_clk``, resets, scan, ``ctl_clk_out``,         145    M5, M7
 North  none
 =====  ==================================================  =====  =============
 
-West and east pins spread over the 275 um edges at about 0.5 um pitch, about
-ten M4 tracks per pin. The south pins sit in the control window and the control
-area beside it (x 214 to 290), about 0.5 um per pin. ``core_clk`` is placed at
-the middle of the south edge, and its trunk rises on M7 over the prefix pair
-below it.
+West and east pins spread over the 281.9 um edges at about 0.5 um pitch,
+about ten M4 tracks per pin. Both edges have the same order from south to
+north, so session lookup and egress route to the block without crossings:
+
+=====  ================================================================
+Edge   Order from south to north
+=====  ================================================================
+West   ``hdr_in_data`` bits 0 to 255, ``hdr_in_ctx``, ``hdr_in_meta``
+       bits 0 to 11, ``hdr_in_valid``, ``hdr_in_last``, ``hdr_in_ready``,
+       ``hdr_in_meta`` bits 12 to 23, ``hdr_in_data`` bits 256 to 511
+East   ``hdr_out_data`` bits 0 to 255, ``hdr_out_branch``,
+       ``hdr_out_delta``, ``hdr_out_meta`` bits 0 to 11,
+       ``hdr_out_valid``, ``hdr_out_last``, ``hdr_out_ready``,
+       ``hdr_out_meta`` bits 12 to 23, ``hdr_out_data`` bits 256 to 511
+=====  ================================================================
+
+The handshakes sit at the middle of each edge because ``hdr_in_valid`` and
+``hdr_in_last`` arrive 400 ps into the cycle and steer the beat registers of
+both halves of the data bus, and ``hdr_out_ready`` steers the read select
+of the output queue. From the north end of the edge they needed about 250 ps of
+wire before the first gate (run place-1, corrected in place-2).
+
+The south pins sit in the window between the last prefix pair and the hold
+block, about 45 um wide, at about 0.3 um per pin. From west to east they are
+the scan inputs, ``scan_en``, the resets, ``core_clk``, ``ctl_clk_out``,
+``ctl_rst_out_n``, ``ctl_irq``, the AXI4-Lite channels and the scan outputs.
+The trunk of ``core_clk`` rises on M7 from that window.
 
 
 Power grid
@@ -454,7 +560,7 @@ Clock tree
 ----------
 
 The core clock is planned as a designed trunk at double width on M6 and M7,
-not the stock tree. The farthest sink is about 205 + 275 = 480 um from the
+not the stock tree. The farthest sink is about 250 + 282 = 530 um from the
 root. Each branch has the budget below.
 
 ====================================  ========
@@ -477,9 +583,16 @@ Ports
 
 The ports have the specification's budgets: 400 ps on the west, 500 ps on the
 east, 400 ps for clock, reset, scan and interrupt, and 1,000 ps each way for
-AXI4-Lite, counted from ``ctl_clk_out`` at its pin. Every output except
-``ctl_clk_out`` comes straight from a register, and every input passes at most
-a small amount of logic before a register.
+AXI4-Lite, counted from ``ctl_clk_out`` at its pin. Every input passes at
+most a small amount of logic before a register. Most outputs come straight
+from a register, with these exceptions:
+
+* ``ctl_clk_out`` is the divider's gate output.
+* ``hdr_out_data``, ``hdr_out_meta``, ``hdr_out_branch`` and
+  ``hdr_out_delta`` pass the one-hot AND-OR select of the output queue.
+* The AXI4-Lite ready and valid outputs and ``ctl_rst_out_n`` are ANDed with
+  the handshake gate or the master's reset register and with ``ctl_rst``,
+  whose setup path is excluded as described under the reset sequence.
 
 Critical paths
 --------------

@@ -74,3 +74,13 @@ routing. Area is the design area (macros and standard cells) at global placement
      - n/a
      - 64,207
      - `place-3 to place-5 <place-issue.rst>`_
+   * - synth-48, synth-64, synth-96
+     - 05b1ff1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61,470 / 61,616 / 61,598 (cells with macros)
+     - `shift reach <synth-reach.rst>`_

@@ -452,12 +452,13 @@ macro heights and a halo tall, more than the 84 um of the prefix band, so it
 rises into the middle band, but only under the context macro and the rewrite
 column, where the band carries no through traffic.
 
-The ingress and extract registers are kept in the west column by an inclusive
-region that reaches from the west edge to the halo of the first macro. Left
-free, the placer pulls them about 250 um east towards the hold buffer, and
-every header bit then crosses the die twice. The hold write stage is left out
-of the region, so it can sit in the middle band on its way to the hold
-macros.
+The ingress and extract logic is planned for the west column, but it is not
+held there. Left free, the placer pulls the ingress registers about 250 um
+east towards the hold buffer (run place-5), so the header bits cross the
+middle band on their way in. A region over the column stopped global
+placement (run place-6) and was removed. Placed timing is met without it,
+and the first global route must judge the congestion it leaves in the
+middle band.
 
 The hold write data crosses the die from the ingress column through a register
 stage in the middle band, which costs no latency because the write may take any

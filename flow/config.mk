@@ -44,7 +44,6 @@ export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
 export KEEP_VARS               = 1
 export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/macro_halos.tcl
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export MACRO_ROWS_HALO_X       = 2.16
 export MACRO_ROWS_HALO_Y       = 2.16
 export MACRO_PLACE_HALO        = 2.16 2.16

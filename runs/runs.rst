@@ -84,3 +84,13 @@ routing. Area is the design area (macros and standard cells) at global placement
      - n/a
      - 61,470 / 61,616 / 61,598 (cells with macros)
      - `shift reach <synth-reach.rst>`_
+   * - place-6
+     - ce1f376
+     - global placement, failed (GPL-0307)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `west column region <place-region.rst>`_

@@ -28,8 +28,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ci:
 	$(MAKE) -k bench fourstate check-fourstate-cases place check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases early
 
+# The bench with its mutants, in a folder of its own
 bench:
-	signoff run signoff/ulcl.toml --only lock,design,bench
+	signoff run signoff/ulcl.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff_bench
 
 validate:
 	signoff validate signoff/ulcl.toml
@@ -44,7 +45,7 @@ place:
 	$(ORFS) $(PLACED)
 
 early: $(PLACED)
-	signoff run signoff/ulcl.toml --early $(PLACED)
+	signoff run signoff/ulcl.toml --early $(PLACED) -j $(NUM_CORES) --out $(WORK_HOME)/signoff_early
 
 CHECK_FLOORPLAN = FLOORPLAN_ODB=$(FLOORPLAN) PLACED_ODB=$(PLACED) \
 	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl

@@ -1113,6 +1113,14 @@ module ulcl_tb;
         fail("ctl_clk_out running during core reset");
     end
 
+    // Check the first cycles after a core reset, where F is H + 9
+    if (core_reset_seen && core_high_edge > core_low_edge) begin
+      if (edge_now >= core_high_edge + 3 && edge_now <= core_high_edge + 10 && pre_in_ready)
+        fail($sformatf("hdr_in_ready high in the cycle that ends on edge %0d, F is %0d", edge_now, core_high_edge + 9));
+      if (edge_now == core_high_edge + 11 && !pre_in_ready)
+        fail("hdr_in_ready low in the cycle that ends on F+2 after core reset");
+    end
+
     // Evaluate the input edge
     if (pre_in_ready && even_parity >= 0) begin
       if (!held && int'(edge_now % 2) != even_parity)
@@ -1376,6 +1384,7 @@ module ulcl_tb;
 
       // Responses are judged from the edge after the slave has seen its reset, because a
       // slave on a stopped ctl_clk keeps its power-up state until that edge
+      p_settled = slave_settled;
       if (!s_rst_out_n && cycle > 8) begin
         ignore_stray = 0;
         slave_settled = 1;
@@ -1418,7 +1427,6 @@ module ulcl_tb;
       p_rvalid = s_rvalid;
       p_rdata = s_rdata;
       p_rst_out_n = s_rst_out_n;
-      p_settled = slave_settled;
       p_bready = s_axi_bready;
       p_rready = s_axi_rready;
 
@@ -2048,9 +2056,50 @@ module ulcl_tb;
         stim.send_spec(spec, pattern[p]);
       end
     end
+    drain();
+    check_prefix_addresses();
     stim.readback(KIND_CONTEXT, 0, CONTEXT_A);
     stim.readback(KIND_CONTEXT, 0, CONTEXT_B);
     final_checks();
+  endtask
+
+  // Multihomed contexts whose indexes differ from the bank's first in one address bit
+  task automatic check_prefix_addresses();
+    int indexes [$];
+    logic [63:0] local_prefix [$];
+    logic [63:0] central_prefix [$];
+    header_spec_t spec;
+    int index;
+    $display("[%0d] multihome: random prefixes at single-bit index steps in every prefix bank", cycle);
+
+    // Load the contexts, lowest index of each bank first
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int step = -1; step < 8; step++) begin
+        index = 256 * bank + ((step < 0) ? 0 : (1 << step));
+        indexes.push_back(index);
+        local_prefix.push_back({$urandom, $urandom});
+        central_prefix.push_back({$urandom, $urandom});
+        stim.write_context(index, 6'(1 + indexes.size() % 6), 6'(8 + indexes.size() % 11), 1,
+                           local_prefix[$], central_prefix[$]);
+      end
+      run_ops();
+    end
+
+    // Local, central and a one-bit miss of the local prefix for each context
+    foreach (indexes[n]) begin
+      spec = stim.default_spec();
+      spec.inner_v6 = 1;
+      spec.outer_v6 = n % 2;
+      spec.dest = stim.keys_v6[6];
+      spec.inner_len = 200 + n;
+      spec.source = local_prefix[n];
+      stim.send_spec(spec, indexes[n]);
+      spec.source = central_prefix[n];
+      stim.send_spec(spec, indexes[n]);
+      spec.source = local_prefix[n] ^ (64'h1 << ((7 * n) % 64));
+      stim.send_spec(spec, indexes[n]);
+    end
+    drain();
   endtask
 
   task automatic test_drops();
@@ -2379,6 +2428,20 @@ module ulcl_tb;
     wait_master_ready();
     stim.expect_read(REG_ID, ID_VALUE, '1, "ID in the first cycle after control reset");
     final_checks();
+    if (expect_ctl_episode)
+      fail("ctl_rst_out_n did not pulse after the second control reset");
+
+    // One-cycle control reset still gives the master two edges in reset
+    ctl_reset_request = 1;
+    wait_cycles(1);
+    ctl_reset_request = 0;
+    reset_control_shadow();
+    wait_cycles(4);
+    wait_master_ready();
+    stim.expect_read(REG_ID, ID_VALUE, '1, "ID after a one-cycle control reset");
+    run_ops();
+    if (expect_ctl_episode)
+      fail("ctl_rst_out_n did not pulse after a one-cycle control reset");
   endtask
 
   task automatic test_reset_order();
@@ -2579,7 +2642,74 @@ module ulcl_tb;
     stim.write_trie(4, 1999, {$urandom, 6'h0});
     stim.readback(KIND_TRIE, 4, 1999);
     run_ops();
+    check_register_aliasing();
     final_checks();
+  endtask
+
+  // Write each RW register in turn and read all of them back, so that a write which
+  // also lands on another register shows up there
+  task automatic check_register_aliasing();
+    logic [11:0] address [$];
+    logic [31:0] mask [$];
+    logic [31:0] value [20];
+    bit writable;
+    int i;
+    $display("[%0d] axi: address aliasing sweep over the RW registers", cycle);
+    address = '{REG_IRQ_ENABLE, REG_PARITY_INJECT, REG_TABLE_SELECT, REG_TEMPLATE_ATTR};
+    mask = '{32'h0000_07FF, 32'h0000_000F, 32'h0003_77FF, 32'h0000_037F};
+    for (int w = 0; w < 16; w++) begin
+      address.push_back(REG_TABLE_WDATA + 12'(4 * w));
+      mask.push_back(32'hFFFF_FFFF);
+    end
+
+    // Bit j of register i holds bit (j + pass / 2) % 5 of i, so every pair of registers
+    // differs in every field bit in some pass, and each pattern is written in both orders
+    for (int pass = 0; pass < 10; pass++) begin
+      for (int n = 0; n < address.size(); n++) begin
+        i = (pass % 2) ? address.size() - 1 - n : n;
+        for (int j = 0; j < 32; j++)
+          value[i][j] = i[(j + pass / 2) % 5];
+        value[i] &= mask[i];
+        stim.reg_write(address[i], value[i]);
+      end
+      for (int n = 0; n < address.size(); n++)
+        stim.expect_read(address[n], value[n], mask[n], $sformatf("after the writes of pass %0d", pass));
+      run_ops();
+    end
+
+    // All ones to every other address and to the RW offsets with a high address bit set
+    foreach (address[n]) begin
+      value[n] = '0;
+      stim.reg_write(address[n], '0);
+    end
+    for (int offset = 0; offset < 'h100; offset += 4) begin
+      writable = 0;
+      foreach (address[n])
+        if (address[n] == 12'(offset))
+          writable = 1;
+      if (!writable)
+        stim.reg_write(12'(offset), (12'(offset) == REG_TABLE_COMMAND) ? 32'hFFFF_FFFC : 32'hFFFF_FFFF);
+    end
+    foreach (address[n])
+      for (int high = 8; high < 12; high++)
+        stim.reg_write(address[n] | (12'h1 << high), 32'hFFFF_FFFF);
+    foreach (address[n])
+      stim.expect_read(address[n], 32'h0, mask[n], "after writes to every other address");
+    run_ops();
+
+    // Write data that arrives before its address must not reach the register written last
+    foreach (address[n]) begin
+      value[n] = $urandom & mask[n];
+      stim.reg_write(address[n], value[n]);
+      stim.reg_write(address[(n + 1) % address.size()], ~value[n] & mask[(n + 1) % address.size()], 4'hF, 3, 0, 0);
+      stim.expect_read(address[n], value[n], mask[n], "after a write with its data ahead of its address");
+    end
+    run_ops();
+
+    // Leave the RW registers cleared
+    foreach (address[n])
+      stim.reg_write(address[n], '0);
+    run_ops();
   endtask
 
   // ------------------------------------------------------------------
@@ -2625,7 +2755,7 @@ module ulcl_tb;
     if (errors > 0)
       $fatal(1, "BENCH FAIL %0d errors in test %s", errors, test_name);
     $display("BENCH PASS");
-    $finish;
+    $finish(0);
   end
 
 endmodule

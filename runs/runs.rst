@@ -94,3 +94,13 @@ routing. Area is the design area (macros and standard cells) at global placement
      - n/a
      - n/a
      - `west column region <place-region.rst>`_
+   * - place-7
+     - e31aec5
+     - placement timing repair
+     - -22.8 -> -2.6
+     - -0.134 -> -0.005
+     - -10.6 -> 0.0
+     - n/a
+     - n/a
+     - 64,059
+     - `place-7 <place-7.rst>`_

@@ -104,3 +104,13 @@ routing. Area is the design area (macros and standard cells) at global placement
      - n/a
      - 64,059
      - `place-7 <place-7.rst>`_
+   * - cts-1
+     - e31aec5
+     - clock tree, stopped in hold repair
+     - -4542 (after the tree)
+     - -2531
+     - -4915
+     - n/a
+     - n/a
+     - n/a
+     - `cts-1 <cts-1.rst>`_

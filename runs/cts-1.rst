@@ -28,13 +28,28 @@ nanoseconds, far beyond any path in the design::
         0 | ... | -4914.796 | -4499718.000 | s_axi_awready
 
 Hold repair made no progress in 2,800 iterations, adding buffers all the
-while, so the run was stopped. Slacks of this size mean that the clock
-relations are wrong after the tree, not the paths: the likely places are
-the generated clocks ctl_clk and ctl_clk_out behind the divider's clock gate
-once clocks are propagated, and the port budgets that follow the mean clock
-arrival. This was not diagnosed in the time available.
+while, so the run was stopped. The same tree was built again (the run
+directory of cts-1 copied, stopped in the hook before repair) to read the
+paths with the clocks expanded. The cause is the control clock: the net
+``ctl_clk``, the output of the divider's clock gate, got no tree. The gate
+drives its 662 sinks directly, and the builder padded the core_clk branches
+with delay buffers instead::
 
-Next: time the built tree with one corner loaded, report the latency of
-core_clk, ctl_clk and ctl_clk_out at their registers and at the ctl_clk_out
-port, and give the divider a combinational master on the gate output as the
-flow notes advise, before any repair.
+     1   25.7 1165.5 ^ delaybuf_26_core_clk/Y (BUFx24_ASAP7_75t_L)
+   662 2936.8 4102.3 ^ u_clock_div.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+        702.7 4805.0 ^ _147004_/CLK (SDFHx1_ASAP7_75t_L)
+
+  core_clk period_min = 1185.38 fmax = 843.61
+  ctl_clk period_min = 2117.10 fmax = 472.34
+
+So every path between the two clocks, and every AXI port path counted from
+ctl_clk_out, carries about 4 ns of clock difference. The generated clock on
+the gate's output pin keeps the tree builder from treating that net as part
+of core_clk's tree.
+
+Next: build the control branch explicitly (list the ctl_clk net for the
+tree builder, or define the generated clock so that the builder still
+descends through the gate, as the flow notes describe for dividers behind a
+gate), balance ctl_clk_out by hand, and only then repair; report the
+latencies of core_clk, ctl_clk and ctl_clk_out at their registers and at
+the ctl_clk_out port with one corner loaded.

@@ -6,14 +6,15 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 
 # ctl_clk
 # Generated on the divider's clock gate output, which passes every second core_clk pulse.
-set divider_gate [get_pins {*clock_div*/GCLK}]
+set divider_gate [get_pins {u_clock_div.u_gate.u_icg/GCLK}]
 if {[llength $divider_gate] != 1} {
   error "expected one divider clock gate, found [llength $divider_gate]"
 }
 create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} $divider_gate
 
 # ctl_clk_out
-create_generated_clock -name ctl_clk_out -master_clock ctl_clk -source $divider_gate -divide_by 1 [get_ports ctl_clk_out]
+# Forwarded through a second gate with the same enable, so it is generated from core_clk at the port.
+create_generated_clock -name ctl_clk_out -source [get_ports core_clk] -edges {1 2 5} [get_ports ctl_clk_out]
 
 # Uncertainty and tree state
 set_clock_uncertainty -setup 30 [all_clocks]

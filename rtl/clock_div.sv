@@ -28,9 +28,16 @@ module clock_div (
     .gated_clk   (ctl_clk)
   );
 
+  // Forward the same pulses to the port through a gate of their own, so that
+  // the internal ctl_clk net carries no port buffer and gets its own tree
+  clock_gate u_out_gate (
+    .clk         (clk_free),
+    .enable      (toggle),
+    .test_enable (scan_en),
+    .gated_clk   (ctl_clk_out)
+  );
+
   // Mark the core_clk cycles that end on a ctl_clk edge
   assign ctl_edge = toggle;
-
-  assign ctl_clk_out = ctl_clk;
 
 endmodule

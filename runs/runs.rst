@@ -114,3 +114,13 @@ routing. Area is the design area (macros and standard cells) at global placement
      - n/a
      - n/a
      - `cts-1 <cts-1.rst>`_
+   * - cts-2
+     - 35eb53c
+     - clock tree, stopped in hold repair
+     - -491 -> -280 (after the tree)
+     - -79.9 -> -43.1
+     - -868
+     - n/a
+     - n/a
+     - n/a
+     - `cts-2 <cts-2.rst>`_

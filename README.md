@@ -36,7 +36,7 @@ targets have no figure.
 | Outline | 3:2 at 53% | 423.6 x 282.4 um, 53.4% | place-7, e31aec5 | met |
 | SLVT share | at most 32% of cells | 2.6% | place-7, e31aec5 | placed only |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | floorplan check, every CI run | met in the settings |
-| Core skew | 80 ps with macro latency | not measured | no clock tree yet | open |
+| Core skew | 80 ps with macro latency | not measured | stock tree only (cts-2, 35eb53c) | open |
 | Insertion delay | 350 ps core, 420 ps control | not measured | no clock tree yet | open |
 | Hold buffers | under 10% of cell area | not measured after the tree | no clock tree yet | open |
 | Idle power | at most 15% of full load | not measured | no routed design | open |
@@ -60,10 +60,14 @@ designed floorplan, pins, power grid, scan flop swap and sixteen scan chains
 stitched by placement, and placed timing at SS within a few picoseconds of
 the period.
 
-Open, and listed in signoff/pending or tb/pending with their figures: the
-clock tree, routing, GDS and the full sign-off run in both modes; the
-project's own scripts for skew, insertion delay, hold buffer share and idle
-power; coverage; RTL freeze.
+Open, and listed in signoff/pending with their figures: the clock tree,
+routing, GDS and the full sign-off run in both modes; the project's own
+scripts for skew, insertion delay, hold buffer share and idle power;
+coverage; RTL freeze. The stock clock tree (runs cts-1 and cts-2) builds
+every branch, the control branch included since commit 35eb53c, but leaves
+-280 ps of setup and -868 ps of hold at the crossings between ctl_clk,
+the gated groups and the core_clk trunk, and on scan hops between them. The
+designed trunk of the specification is the next step.
 
 ## Build and test
 
@@ -71,7 +75,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/ulcl.toml --only lock,design,bench,mutants`, the
+It takes about 23 minutes from an empty build folder on 4 cores (commit
+35eb53c). It runs `signoff run signoff/ulcl.toml --only lock,design,bench,mutants`, the
 four-state reset check and its bad input, the flow through global placement,
 the floorplan and scan check and its bad inputs, the scan shift simulation
 through all sixteen chains and its bad input, and `signoff run --early` on

@@ -47,7 +47,7 @@ the accepted range of 48 to 96 comes near the 48,000 estimate (84,221 at 48,
 86,206 at 96, runs synth-48 and synth-96). The storage (result store, output
 queue, template attribute copy, table staging) dominates, and ASAP7 has no
 flip-flop with an enable. The reach stays at 64, the smallest that loses no
-valid header. See runs/synth-reach.rst.
+valid header. The run record "Shift reach trial synthesis" in runs/ has the figures.
 
 ## Closed and open
 

@@ -60,9 +60,15 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_hooks.tcl
 # Repair and clock tree
 export HOLD_SLACK_MARGIN       = 20
 export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_CTS_TCL             = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
 export SKIP_REPORT_METRICS     = 1
 
 # Routing
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+export MIN_CLK_ROUTING_LAYER   = M4
+
+# Final report
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_hooks.tcl

@@ -1,9 +1,16 @@
 # Timing repair after the clock tree
 
-# Re-read the constraints with the tree built, so that port budgets follow the clock arrivals
+# Re-read the constraints with the tree built, which also restores the generated
+# clocks that the tree builder was not shown
 set ::clock_tree_built 1
 read_sdc $::env(ULCL_SDC)
 estimate_parasitics -placement
+
+# Balance the forwarded control clock
+source [file join $::env(ULCL_FLOW_DIR) clock_forward.tcl]
+
+# Let hold repair use the delay cells, which the platform's weak-cell pattern also bars
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 # Repair setup and hold, then legalize
 repair_timing_helper

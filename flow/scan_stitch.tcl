@@ -1,8 +1,9 @@
 # Scan chain stitching by placement
 
-# Chains mix core_clk, ctl_clk and gated flops and have no lockup latches. In shift,
-# scan_en opens every clock gate, so all of them shift on core_clk at 100 MHz, and the
-# skew between gated and ungated branches falls on the hops between them as hold.
+# The ctl_clk flops get a chain of their own, so that no chain crosses between the
+# two functional clocks. Chains still mix gated and ungated core_clk flops without
+# lockup latches. In shift, scan_en opens every clock gate, so all of them shift on
+# core_clk at 100 MHz, and the skew between branches falls on those hops as hold.
 set block [ord::get_db_block]
 set chain_count 16
 set band_height [ord::microns_to_dbu 4.0]
@@ -20,6 +21,25 @@ if {$flop_count < $chain_count} {
   error "ULCL scan stitch: only $flop_count scan flops"
 }
 
+# Separate the flops on the divider's clock
+set divider_gate [$block findInst u_clock_div.u_gate.u_icg]
+if {$divider_gate eq "NULL"} {
+  error "ULCL scan stitch: divider clock gate not found"
+}
+set ctl_net [[$divider_gate findITerm GCLK] getNet]
+set ctl_flops {}
+set core_flops {}
+foreach flop $flops {
+  if {[[[lindex $flop 0] findITerm CLK] getNet] eq $ctl_net} {
+    lappend ctl_flops $flop
+  } else {
+    lappend core_flops $flop
+  }
+}
+if {[llength $ctl_flops] == 0} {
+  error "ULCL scan stitch: no flop on the divider's clock"
+}
+
 # Find the scan ports
 proc scan_port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -33,24 +53,39 @@ proc pin_x {bterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Give chains the die's vertical strips in the west-to-east order of their scan inputs
+# Give the control chain the scan input nearest the control flops
+set ctl_x 0
+foreach flop $ctl_flops {
+  incr ctl_x [lindex $flop 1]
+}
+set ctl_x [expr {$ctl_x / [llength $ctl_flops]}]
 set order {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend order [list $chain [pin_x [scan_port "scan_in\[$chain\]"]]]
+  set x [pin_x [scan_port "scan_in\[$chain\]"]]
+  lappend order [list $chain $x [expr {abs($x - $ctl_x)}]]
 }
-set order [lsort -integer -index 1 $order]
+set ctl_chain [lindex [lsort -integer -index 2 $order] 0 0]
+set strips [dict create $ctl_chain $ctl_flops]
 
-# Split the flops by x into strips whose sizes differ by at most one
-set base [expr {$flop_count / $chain_count}]
-set extra [expr {$flop_count % $chain_count}]
-set by_x [lsort -integer -index 1 $flops]
+# Give the other chains the die's vertical strips in the west-to-east order of their
+# scan inputs, split by x into sizes that differ by at most one
+set order [lsort -integer -index 1 $order]
+set core_chains [expr {$chain_count - 1}]
+set core_count [llength $core_flops]
+set base [expr {$core_count / $core_chains}]
+set extra [expr {$core_count % $core_chains}]
+set by_x [lsort -integer -index 1 $core_flops]
 set start 0
-set strips [dict create]
+set index 0
 foreach entry $order {
   set chain [lindex $entry 0]
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  if {$chain == $ctl_chain} {
+    continue
+  }
+  set length [expr {$base + ($index < $extra ? 1 : 0)}]
   dict set strips $chain [lrange $by_x $start [expr {$start + $length - 1}]]
   incr start $length
+  incr index
 }
 
 # Order a strip as a U, up its west half and down its east half, so that each chain
@@ -205,4 +240,4 @@ if {[info exists ::env(REPORTS_DIR)] && [file isdirectory $::env(REPORTS_DIR)]} 
   puts $channel [join $report \n]
   close $channel
 }
-puts "ULCL scan stitch: $flop_count flops in $chain_count chains of $base to [expr {$base + ($extra > 0)}]"
+puts "ULCL scan stitch: $flop_count flops, [llength $ctl_flops] on ctl_clk in chain $ctl_chain, the rest in chains of $base to [expr {$base + ($extra > 0)}]"

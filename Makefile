@@ -11,6 +11,10 @@ RESULTS   := $(WORK_HOME)/results/asap7/ulcl/base
 PLACED    := $(RESULTS)/3_3_place_gp.odb
 REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
+CTS       := $(RESULTS)/4_cts.odb
+GRT       := $(RESULTS)/5_1_grt.odb
+FINAL     := $(RESULTS)/6_final.odb
+GDS       := $(RESULTS)/6_final.gds
 
 # The platform sets its own list, so the scan-less DFFHQx4 is barred here on make's command line.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -22,15 +26,21 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: ci bench synth floorplan place early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
-	$(MAKE) -k bench fourstate check-fourstate-cases place check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases early
+	$(MAKE) -k bench fourstate check-fourstate-cases place check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases check-design-figures-cases early
+
+# Every stage from synthesis to GDS, the whole sign-off in both modes, and the
+# project's own checks on the final database. Every step runs, so that one failure
+# does not hide the others, and the target fails if any of them failed.
+signoff:
+	$(MAKE) -k CLOCK_ODB=$(FINAL) final signoff-run scan-shift-final design-figures clock-report fourstate
 
 # The bench with its mutants, in a folder of its own
 bench:
-	signoff run signoff/ulcl.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff_bench
+	signoff run signoff/ulcl.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(WORK_HOME)/signoff_bench
 
 validate:
 	signoff validate signoff/ulcl.toml
@@ -95,6 +105,47 @@ picture: $(REPAIRED)
 
 $(PLACED):
 	$(ORFS) $(PLACED)
+
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+# Routed database, fill, final report and GDS
+final:
+	$(ORFS) finish
+
+signoff-run: final
+	signoff run signoff/ulcl.toml -j $(NUM_CORES) --out $(WORK_HOME)/signoff
+
+scan-shift-final: final
+	SCAN_SHIFT_OUT=$(WORK_HOME)/scan_shift_final scripts/scan_shift.sh $(FINAL)
+
+CLOCK_ODB   ?= $(CTS)
+CLOCK_JUDGE ?= 1
+
+# Clock tree figures at SS, TT and FF, judged at SS. CLOCK_JUDGE=0 reports a missed
+# target without failing, and a run that cannot finish fails either way.
+clock-report:
+	CLOCK_OUT=$(WORK_HOME)/clock_report CLOCK_JUDGE=$(CLOCK_JUDGE) scripts/clock_report.sh $(CLOCK_ODB)
+
+# The clock report must reject an SRAM whose clock arrives late
+check-clock-cases:
+	CLOCK_OUT=$(WORK_HOME)/clock_report_case CLOCK_CORNERS=SS CLOCK_CASE=tests/cases/clock_late_sram.tcl \
+		scripts/expect_failure.sh "FAIL    core_clk.sram_skew" scripts/clock_report.sh $(CLOCK_ODB)
+
+FIGURES = $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/design_figures.tcl
+
+design-figures: final
+	FIGURES_ODB=$(FINAL) FIGURES_REPORT=$(WORK_HOME)/design_figures.txt $(FIGURES)
+
+# The figures check must reject an SLVT-heavy design and too many hold buffers
+check-design-figures-cases: $(PLACED)
+	scripts/expect_failure.sh "design_figures: FAIL slvt_share" \
+		env FIGURES_ODB=$(PLACED) FIGURES_REPORT=$(WORK_HOME)/design_figures_slvt_case.txt FIGURES_CASE=tests/cases/figures_slvt_swap.tcl $(FIGURES)
+	scripts/expect_failure.sh "design_figures: FAIL hold_buffer_share" \
+		env FIGURES_ODB=$(PLACED) FIGURES_REPORT=$(WORK_HOME)/design_figures_hold_case.txt FIGURES_CASE=tests/cases/figures_hold_rename.tcl $(FIGURES)
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -58,7 +58,8 @@ export GPL_TIMING_DRIVEN       = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_hooks.tcl
 
 # Repair and clock tree
-export HOLD_SLACK_MARGIN       = 20
+# Sign-off adds 10 ps of hold uncertainty on top, and a 20 ps margin touched 16,815 endpoints (run cts-3)
+export HOLD_SLACK_MARGIN       = 10
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_CTS_TCL             = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl

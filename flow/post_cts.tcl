@@ -9,8 +9,9 @@ estimate_parasitics -placement
 # Balance the forwarded control clock
 source [file join $::env(ULCL_FLOW_DIR) clock_forward.tcl]
 
-# Let hold repair use the delay cells, which the platform's weak-cell pattern also bars
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# Let hold repair use the two shorter delay cells, which the platform's weak-cell
+# pattern also bars. HB4 adds 121 ps at SS to every path behind a scan hop.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 
 # Repair setup and hold, then legalize
 repair_timing_helper

@@ -1,10 +1,14 @@
 include = "signoff/ulcl.limits.toml"
 design = "design.json"
 
+# The flow's work folder, which another run can give with -D work=FOLDER
+[vars]
+work = "build/ulcl"
+
 [files]
-synth = "build/ulcl/results/asap7/ulcl/base/1_2_yosys.v"
-odb = "build/ulcl/results/asap7/ulcl/base/6_final.odb"
-gds = "build/ulcl/results/asap7/ulcl/base/6_final.gds"
+synth = "$work/results/asap7/ulcl/base/1_2_yosys.v"
+odb = "$work/results/asap7/ulcl/base/6_final.odb"
+gds = "$work/results/asap7/ulcl/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -367,6 +367,15 @@ chains stitched after placement. No flip-flop has an asynchronous reset, so
 every one becomes a scan flip-flop. ``scan_en`` opens every clock gate,
 including the macro gates and the divider, and shift runs at 100 MHz.
 
+The chains are stitched after global placement. The 661 ``ctl_clk`` flops
+form the chain whose scan input lies nearest to them (chain 15 in the runs so
+far), so no chain crosses between the two functional clocks. The other 15
+chains take the ``core_clk`` flops in vertical strips of equal count (1,029
+or 1,030 flops), walked up and down in 4 um bands, and mix gated and ungated
+flops without lockup latches. Each SDFH passes its scan input inverted, so a
+chain of odd length inverts. The last flop drives ``scan_out`` through its
+own buffer.
+
 
 Floorplan
 =========
@@ -428,8 +437,8 @@ Top        ingress and extract column 40, nine 2048x39 macros with             4
            12 um channels (9 x 32.33 = 291), rewrite column 91.4
 Bottom     ingress and extract column 40, four prefix pairs with 5.4 um        422.4
            gaps (4 x (2 x 16.72 + 10 + 5.4) = 199.4), control logic and
-           pin window 63.2, hold and template block
-           (3 x 33.25 + 2 channels = 119.8)
+           pin window 31.2, hold and template block
+           (3 x 33.25 + 2 channels of 26 = 151.8)
 Height     trie row 166.6, middle band 31.3, prefix banks 84.0                 281.9
 =========  ==================================================================  ==========
 
@@ -445,9 +454,13 @@ The prefix banks stand in pairs. The west bank of each pair is MY and the east
 bank R0, so both pin edges face the shared 10 um channel.
 
 The hold and template macros form a block of three columns by two rows, flush
-with the south and east edges (x 302.6 to 422.4). All six are R0, so every pin
-edge faces the 10 um channel or the control area on its west side, and the
-1,536 read bits run straight up into the rewrite column. The block is two
+with the south and east edges (x 274.4 to 426.2). All six are R0, so every pin
+edge faces a 26 um channel or the control area on its west side, and the
+1,536 read bits run up the channels into the rewrite column. Each macro has
+about 775 pins on its west edge. With 10 um channels the wires of the inner
+columns found no way north and crossed the western macros on M6, and global
+routing overflowed (run grt-1). The channels are kept at no more than half
+cell density by partial placement blockages. The block is two
 macro heights and a halo tall, more than the 84 um of the prefix band, so it
 rises into the middle band, but only under the context macro and the rewrite
 column, where the band carries no through traffic.

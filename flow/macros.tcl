@@ -84,10 +84,11 @@ foreach {left right} $prefix_banks {
 # Each of these macros brings about 775 pins to its west edge, and the two inner
 # columns face the back of their neighbour. With 10 um channels global routing
 # overflowed by 16,000 tracks in and over the block (run grt-1), so the channels
-# are 36 um, about 1,500 vertical tracks at the platform's derating.
+# are 26 um, about 1,150 vertical tracks at the platform's derating, which leaves
+# the south pin window 25 um.
 set wide_width 33.25
 set wide_height 46.8
-set wide_channel 36.0
+set wide_channel 26.0
 set upper_row [list [lindex $hold_banks 0] [lindex $hold_banks 1] [lindex $template_banks 0]]
 set lower_row [list [lindex $hold_banks 2] [lindex $hold_banks 3] [lindex $template_banks 1]]
 set block_x0 [expr {$core_x1 - 3 * ($wide_width + $wide_channel) + $wide_channel}]

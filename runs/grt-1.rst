@@ -44,7 +44,8 @@ logic.
 Fix
 ===
 
-The channels are 36 um wide (about 1,500 vertical tracks each at the
+The channels are 26 um wide (about 1,150 vertical tracks each at the
 platform's derating) and kept half free of cells by partial placement
-blockages, in commit 454b6f3. The block now starts at x = 254 um, 22 um east
-of the last prefix bank. Run grt-2 judges the change.
+blockages, in commit 1d86285. A first choice of 36 um would have covered the
+south pin window, which now spans 241.5 to 270.4 um. Run grt-2 judges the
+change.

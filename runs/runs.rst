@@ -8,8 +8,10 @@ slack is the worst of the slow and fast corners, both from OpenSTA on the
 flow's SDC, with placement parasitics before the clock tree and ideal clocks.
 Where a run went on to the flow's timing repair after detailed placement
 (make place-timing), the repaired figures follow the arrow.
-Overflow and DRC counts are given once a run reaches global and detailed
-routing. Area is the design area (macros and standard cells) at global placement.
+From cts-3 on, figures marked "one corner" are read with only that corner's
+Liberty loaded and the functional SDC, since a session with both corners gives
+the generated clocks mixed latencies. Overflow and DRC counts are given once a
+run reaches global and detailed routing. Area is the design area (macros and standard cells) at global placement.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +126,33 @@ routing. Area is the design area (macros and standard cells) at global placement
      - n/a
      - n/a
      - `cts-2 <cts-2.rst>`_
+   * - cts-3a to cts-3d
+     - 35eb53c
+     - clock tree, stopped before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `cts-3 <cts-3.rst>`_
+   * - cts-3
+     - 5ee88b7
+     - clock tree with repair
+     - -76.3 (one corner)
+     - -7.5
+     - -39.5 (FF, one corner)
+     - n/a
+     - n/a
+     - n/a
+     - `cts-3 <cts-3.rst>`_
+   * - grt-1
+     - 5ee88b7
+     - global route, stopped in the extra passes
+     - n/a
+     - n/a
+     - n/a
+     - 16,211 after pass 10
+     - n/a
+     - n/a
+     - `grt-1 <grt-1.rst>`_

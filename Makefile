@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
@@ -36,7 +36,7 @@ ci:
 # project's own checks on the final database. Every step runs, so that one failure
 # does not hide the others, and the target fails if any of them failed.
 signoff:
-	$(MAKE) -k CLOCK_ODB=$(FINAL) final signoff-run scan-shift-final design-figures clock-report fourstate
+	$(MAKE) -k CLOCK_ODB=$(FINAL) final signoff-run scan-shift-final design-figures clock-report idle-power fourstate picture-final
 
 # The bench with its mutants, in a folder of its own
 bench:
@@ -106,6 +106,14 @@ picture: $(REPAIRED)
 $(PLACED):
 	$(ORFS) $(PLACED)
 
+# Pictures of the routed design and of the last global route's congestion
+picture-final: final
+	ULCL_PICTURE_ODB=$(FINAL) ULCL_PICTURE_DUMP=$(WORK_HOME)/layout_dump_final.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/layout_dump_final.txt $(WORK_HOME)/ulcl_routed.png
+	$(PYTHON_EXE) scripts/congestion_picture.py $(WORK_HOME)/layout_dump_final.txt \
+		$(WORK_HOME)/reports/asap7/ulcl/base/congestion.rpt $(WORK_HOME)/ulcl_congestion.png
+
 cts:
 	$(ORFS) cts
 
@@ -134,6 +142,17 @@ clock-report:
 check-clock-cases:
 	CLOCK_OUT=$(WORK_HOME)/clock_report_case CLOCK_CORNERS=SS CLOCK_CASE=tests/cases/clock_late_sram.tcl \
 		scripts/expect_failure.sh "FAIL    core_clk.sram_skew" scripts/clock_report.sh $(CLOCK_ODB)
+
+FINAL_SPEF := $(RESULTS)/6_final.spef
+
+# Idle power against the workload, from simulations of the final netlist
+idle-power: final
+	IDLE_POWER_OUT=$(WORK_HOME)/idle_power scripts/idle_power.sh $(FINAL) --spef $(FINAL_SPEF)
+
+# The idle power check must reject root clock gates forced open
+check-idle-power-cases: final
+	IDLE_POWER_OUT=$(WORK_HOME)/idle_power_case scripts/expect_failure.sh "idle_power: FAIL, ratio" \
+		scripts/idle_power.sh $(FINAL) --spef $(FINAL_SPEF) --case tests/cases/idle_gates_forced_open.tcl
 
 FIGURES = $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/design_figures.tcl
 

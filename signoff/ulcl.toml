@@ -38,3 +38,6 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 
 [power]
 workload = "test=workload"
+# Full load only, between the first header offered and the last beat taken
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -748,6 +748,9 @@ module ulcl_tb;
   longint ctl_edges = 0;
   longint cycle_limit = 12000;
 
+  // Power window, high while a test runs the activity that power is taken from
+  bit     power_window = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -1893,9 +1896,15 @@ module ulcl_tb;
     int refresh;
     longint first;
     longint last;
+    longint start_cycle;
+    real start_ns;
     real interval;
     headers = 400;
     $display("[%0d] workload: %0d headers back to back with table writes", cycle, headers);
+    start_cycle = cycle;
+    start_ns = $realtime;
+    power_window = 1;
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
     stim.send_random(headers, 1);
 
     // Keep the table port busy with rewrites of live entries and writes of unused ones
@@ -1918,6 +1927,11 @@ module ulcl_tb;
     join
     drain();
 
+    // Close the window on the edge that took the last output beat
+    power_window = 0;
+    if (out_times.size() > 0)
+      $display("FIGURE workload_end_ns %0.1f", start_ns + real'(out_times[out_times.size() - 1] - start_cycle) * period_ns);
+
     // Steady-state interval and latency
     if (out_times.size() < headers) begin
       fail($sformatf("only %0d of %0d headers came out", out_times.size(), headers));
@@ -1933,6 +1947,38 @@ module ulcl_tb;
       if (max_latency > 19)
         fail($sformatf("latency %0d cycles exceeds 19", max_latency));
     end
+    check_counters();
+    check_status();
+    run_ops();
+  endtask
+
+  // Clocks running with no header and no register access. The window is long enough
+  // for the table port and every group clock gate to have settled before it opens.
+  task automatic test_idle();
+    int window;
+    longint settle;
+    window = 2000;
+    settle = 100;
+    check_counters();
+    check_status();
+    run_ops();
+    wait_cycles(settle);
+
+    // Run the window
+    $display("[%0d] idle: %0d cycles with no header and no register access", cycle, window);
+    power_window = 1;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    for (int n = 0; n < window; n++) begin
+      @(negedge core_clk);
+      if (hdr_out_valid)
+        fail("hdr_out_valid high in the idle window");
+      if (hdr_in_valid || s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
+        fail("the bench drove a transfer in the idle window");
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    power_window = 0;
+
+    // Check that nothing was counted
     check_counters();
     check_status();
     run_ops();
@@ -2377,6 +2423,16 @@ module ulcl_tb;
     final_checks();
     if (expect_ctl_episode)
       fail("ctl_rst_out_n did not pulse after the core reset");
+
+    // Clear a finished readback by a core reset
+    stim.readback(KIND_TEMPLATE, 0, 4);
+    run_ops();
+    core_reset_pulse(3);
+    wait_master_ready();
+    check_readback_cleared("core reset");
+    final_checks();
+    if (expect_ctl_episode)
+      fail("ctl_rst_out_n did not pulse after the core reset following a readback");
   endtask
 
   task automatic test_ctl_reset();
@@ -2442,6 +2498,29 @@ module ulcl_tb;
     run_ops();
     if (expect_ctl_episode)
       fail("ctl_rst_out_n did not pulse after a one-cycle control reset");
+
+    // Clear a finished readback by a control reset
+    stim.readback(KIND_TEMPLATE, 0, 4);
+    run_ops();
+    ctl_reset_request = 1;
+    wait_cycles(1);
+    ctl_reset_request = 0;
+    reset_control_shadow();
+    wait_cycles(4);
+    wait_master_ready();
+    check_readback_cleared("control reset");
+    if (expect_ctl_episode)
+      fail("ctl_rst_out_n did not pulse after the control reset following a readback");
+  endtask
+
+  // Read the readback registers, which must read 0 after either reset
+  task automatic check_readback_cleared(string after);
+    $display("[%0d] readback registers after the %s", cycle, after);
+    for (int i = 0; i < 16; i++)
+      stim.expect_read(REG_TABLE_RDATA + 12'(4 * i), 32'h0, '1, $sformatf("TABLE_RDATA%0d after the %s", i, after));
+    stim.expect_read(REG_TABLE_RATTR, 32'h0, '1, $sformatf("TABLE_RATTR after the %s", after));
+    stim.expect_read(REG_TABLE_RCSUM, 32'h0, '1, $sformatf("TABLE_RCSUM after the %s", after));
+    run_ops();
   endtask
 
   task automatic test_reset_order();
@@ -2748,6 +2827,7 @@ module ulcl_tb;
       "reset_order": test_reset_order();
       "commits": test_commits();
       "axi": test_axi();
+      "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

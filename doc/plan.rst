@@ -592,6 +592,32 @@ flip-flops and SRAM clock pins together, with each macro's internal clock
 latency added to its pin arrival. ``ctl_clk`` branches from the trunk near the
 south pins, passes the divider gate and has an insertion target of 420 ps.
 
+The tree as built so far is the flow's tree builder under the project's
+hooks, not yet the designed trunk above:
+
+* Before the tree, every macro gate is moved beside its macro's clock pin,
+  clock wires are estimated on M5, and the generated clocks ``ctl_clk`` and
+  ``ctl_clk_out`` are deleted. The builder then treats the divider's gate as
+  one more gate of ``core_clk`` and balances the control branch with the
+  others. Left to see ``ctl_clk`` as a clock of its own, it padded the
+  divider's input with 18 delay buffers and clocked the control flops about
+  500 ps after the core flops (run cts-3).
+* After the tree, the SDC is read again, which restores both generated clocks.
+  The builder pads the forwarding gate of ``ctl_clk_out`` as if it were a
+  leaf, and a scripted step removes that padding, nearest the gate first,
+  while ``ctl_clk_out`` still leaves after the mean arrival of the ``ctl_clk``
+  flops, so that the AXI4-Lite budgets count from a pin that is level with
+  the control registers.
+* The builder balances the ungated flops against the gated branches by a
+  chain of delay buffers at their root, about 220 ps at SS. That chain is the
+  main reason the insertion delay is over its budget. The designed trunk, with
+  the root gates placed at the trunk's branch points and the leaf trees built
+  below them, remains to be done.
+
+Per-macro clock arrivals, insertion and skew at SS, TT and FF are measured by
+``make clock-report`` (scripts/clock_report.sh), one corner a session, because
+with several corners loaded the generated clocks get mixed latencies.
+
 Ports
 -----
 

@@ -70,6 +70,7 @@ export SKIP_REPORT_METRICS     = 1
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export MIN_CLK_ROUTING_LAYER   = M4
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_hooks.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_hooks.tcl

@@ -1,4 +1,9 @@
-# Global route capacity over the hold block
+# Global route capacity
+
+# Derate the signal layers by 15% instead of the platform's 25%. At 25% the
+# overflow after 25 passes was still 306 tracks, each pass took over two
+# minutes, and M6 alone over the block did not help (runs grt-2 and grt-3).
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
 # Give back M6 over the hold and template block, where no pin needs access room.
 # The inner columns' wires cross the western macros on M6, the only horizontal

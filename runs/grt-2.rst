@@ -72,5 +72,12 @@ The inner columns' wires still cross the western hold macros on M6, the only
 horizontal layer above the macros' obstruction, where the platform derates
 every layer by about a quarter for pin access. No pin sits over a macro, so a
 hook before global routing sets M6's derating to 5% over the block
-(``set_global_routing_region_adjustment``). Run route-1 starts from this
-run's clock tree database with that hook.
+(``set_global_routing_region_adjustment``).
+
+Run grt-3 started from this run's clock tree database with that hook alone.
+The router gave M6 back (its reduction fell from 32.5% to 27.8%), but the
+overflow after pass 5 was 17,447 tracks, more than in grt-2, and still at
+x 275 to 300 um, so the run was stopped at pass 9. The congestion is not on M6
+over the macros alone. Run route-1 derates every signal layer by 15% instead
+of 25% as well, so that the router reaches a legal solution in few passes and
+leaves the rest to detailed routing on the real tracks.

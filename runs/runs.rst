@@ -156,3 +156,23 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - n/a
      - n/a
      - `grt-1 <grt-1.rst>`_
+   * - grt-2
+     - 1d86285, f93a29f
+     - global route, stopped when the router restarted its passes
+     - -75.5 (one corner, after the tree)
+     - n/a
+     - -47.7 (FF, one corner)
+     - 306 after pass 25
+     - n/a
+     - n/a
+     - `grt-2 <grt-2.rst>`_
+   * - grt-3
+     - 5660de8
+     - global route, stopped at pass 9
+     - as grt-2
+     - n/a
+     - as grt-2
+     - 17,447 after pass 5
+     - n/a
+     - n/a
+     - `grt-2 <grt-2.rst>`_

@@ -71,6 +71,10 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export MIN_CLK_ROUTING_LAYER   = M4
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_hooks.tcl
+# Overflow left after 40 passes goes on to detailed routing, which has the real
+# tracks, rather than stopping the flow (run route-1). The count is recorded.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/route_congestion.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_hooks.tcl

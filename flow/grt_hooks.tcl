@@ -28,3 +28,18 @@ if {$x1 == 0} {
 }
 set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M6 -adjustment 0.05
 puts "ULCL global route: M6 adjustment 0.05 over [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1]"
+
+# Take the tree's double-spacing rule off the clock nets. With overflow left
+# after the last pass, the router drops that rule from one clock net at a time
+# and starts all its passes again, and clknet_0_egress_clk, which crosses the
+# hold block, was the first it dropped (runs grt-2 and route-1).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ULCL global route: non-default rule taken off $ndr_nets nets"
+
+source $::env(ULCL_FLOW_DIR)/route_congestion.tcl

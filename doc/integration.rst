@@ -2,10 +2,10 @@
 ULCL slice integration notes
 ==============================
 
-The slice ``ulcl`` is one flat hard block with a core of 422.4 x 281.9 um
-(runs place-1 and place-2), placed
-between session lookup on the west and egress encapsulation on the east. The
-outline is fixed at RTL freeze. Signals use M1 to M7 inside the block, and M8
+The slice ``ulcl`` is one flat hard block with a die of 428.328 x 287.010 um
+(a core of 424.008 x 282.690 um inside a 2.16 um margin), placed between
+session lookup on the west and egress encapsulation on the east. The outline
+was fixed at RTL freeze, commit 35eb53c. Signals use M1 to M7 inside the block, and M8
 and M9 carry its power mesh, so you must not route top-level signals over it.
 The ports and their behaviour are specified in the ULCL slice interface.
 

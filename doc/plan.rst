@@ -412,6 +412,22 @@ about 423 x 282 um.
 The macros take 81% of the placed area, so the outline moves little with the
 cell count. The outline is fixed at RTL freeze.
 
+The RTL was frozen at commit 35eb53c. Its netlist (16,102 flip-flops, all
+swapped to scan flops) gives the outline below, which is now fixed. The figures
+are printed by the floorplan script and by the floorplan step of the flow.
+
+=================================  ==========================================
+Quantity                           Frozen outline
+=================================  ==========================================
+Macro area                         51,055.2 um2
+Standard-cell area, scan size      12,475.0 um2
+Core area at 53%                   (51,055.2 + 12,475.0) / 0.53 = 119,868.4 um2
+Core, snapped to sites and rows    424.008 x 282.690 um, 119,862.8 um2
+Die, with the 2.16 um margin       428.328 x 287.010 um, 122,934.4 um2
+Core aspect                        1.4999
+Utilization of the core            53.0% at scan size (52.0% as synthesized)
+=================================  ==========================================
+
 Rows
 ----
 

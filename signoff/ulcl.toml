@@ -1,6 +1,9 @@
 include = "signoff/ulcl.limits.toml"
 design = "design.json"
 
+# Tool time-outs for a flat block of 100,000 cells and 23 macros
+patience = 3
+
 # The flow's work folder, which another run can give with -D work=FOLDER
 [vars]
 work = "build/ulcl"

@@ -73,7 +73,10 @@ export MIN_CLK_ROUTING_LAYER   = M4
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_hooks.tcl
 # Overflow left after 40 passes goes on to detailed routing, which has the real
 # tracks, rather than stopping the flow (run route-1). The count is recorded.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 40 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Repair on global-route parasitics took about 70 ms a net, two hours for the
+# block (run route-1), so timing is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/route_congestion.tcl
 
 # Final report

@@ -554,6 +554,23 @@ the chip grid up to those pins. The sign-off bar of the block stays the
 specification's 3%.
 
 
+Routing
+=======
+
+Global routing derates every signal layer by 15% for pin access, and M6 by
+only 5% over the hold and template block, where no pin needs the room. The
+average use of the routing resources is 22%, but the hold block is the hot
+spot. Each of its macros has about 775 pins on its west edge, and the wires of
+the inner columns cross the western column on M6, the only horizontal layer
+above the macros. Global routing therefore runs up to 30 passes to clear the
+overflow there, and what is left, under a hundred tracks in run route-1, goes
+on to detailed routing, which works on the real tracks. The count is recorded
+for each run.
+
+The clock nets route without the tree's double-spacing rule. Otherwise the
+router's congestion recovery takes the rule off one clock net at a time and
+starts all its passes again, which did not end in run route-1.
+
 Timing budgets
 ==============
 

@@ -849,6 +849,9 @@ module ulcl_tb;
   bit     core_reset_cleared = 0;
   int     reset_epoch = 0;
   bit     expect_ctl_episode = 1;
+  longint ctl_high_edge = 0;
+  bit     ctl_release_armed = 0;
+  int     ctl_release_edges = 0;
 
   function automatic bit in_core_reset_window(longint at_edge);
     longint last_edge;
@@ -1170,12 +1173,21 @@ module ulcl_tb;
       core_reset_cleared = 0;
       reset_epoch++;
       expect_ctl_episode = 1;
+      ctl_release_armed = 0;
     end
     if (!core_rst_n && !core_reset_request)
       core_high_edge = edge_now + 1;
     if (ctl_rst_n && ctl_reset_request) begin
       reset_epoch++;
       expect_ctl_episode = 1;
+      ctl_release_armed = 0;
+    end
+
+    // Time the release of a control reset alone from D, the edge that samples ctl_rst_n high
+    if (!ctl_rst_n && !ctl_reset_request && core_rst_n && !core_reset_request && !near_core_reset(edge_now)) begin
+      ctl_high_edge = edge_now + 1;
+      ctl_release_armed = 1;
+      ctl_release_edges = 0;
     end
     core_rst_n = !core_reset_request;
     ctl_rst_n = !ctl_reset_request;
@@ -1239,6 +1251,7 @@ module ulcl_tb;
     logic [11:0] addr;
     int          ar_delay;
     int          r_delay;
+    bit          ahead;
     int          id;
   } read_request_t;
 
@@ -1271,6 +1284,10 @@ module ulcl_tb;
   longint         ar_edge;
   int             ar_wait;
   int             r_wait;
+  bit             next_active = 0;
+  read_request_t  r_next;
+  bit             next_ar_done;
+  longint         next_ar_edge;
   bit             ignore_stray = 1;
   int             seen_epoch = 0;
   int             low_edges = 0;
@@ -1308,6 +1325,12 @@ module ulcl_tb;
       read_result[r_current.id] = '0;
       read_done_id = r_current.id;
       r_active = 0;
+    end
+    if (next_active) begin
+      read_aborted[r_next.id] = 1;
+      read_result[r_next.id] = '0;
+      read_done_id = r_next.id;
+      next_active = 0;
     end
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
@@ -1370,6 +1393,20 @@ module ulcl_tb;
       ar_hs = s_axi_arvalid && s_arready;
       r_hs = s_rvalid && s_axi_rready;
 
+      // After a control reset alone, the master sees ctl_rst_out_n low on K1 to K3 and high on K4
+      if (ctl_release_armed && cycle > ctl_high_edge) begin
+        ctl_release_edges++;
+        if (ctl_release_edges <= 3 && s_rst_out_n)
+          fail($sformatf("ctl_rst_out_n high at K%0d (edge %0d, D is %0d)", ctl_release_edges, cycle, ctl_high_edge));
+        if (ctl_release_edges <= 3 && (aw_hs || w_hs || b_hs || ar_hs || r_hs))
+          fail($sformatf("AXI handshake at K%0d after a control reset", ctl_release_edges));
+        if (ctl_release_edges == 4) begin
+          if (!s_rst_out_n)
+            fail($sformatf("ctl_rst_out_n still low at K4 (edge %0d, D is %0d)", cycle, ctl_high_edge));
+          ctl_release_armed = 0;
+        end
+      end
+
       if (!ignore_stray) begin
         if (p_bvalid && !p_bready && !s_bvalid && w_active)
           fail("bvalid dropped before bready");
@@ -1410,9 +1447,13 @@ module ulcl_tb;
         end
       end
       if (r_active) begin
-        if (ar_hs) begin
+        if (ar_hs && !ar_done) begin
           ar_done = 1;
           ar_edge = cycle;
+        end
+        else if (ar_hs && next_active && !next_ar_done) begin
+          next_ar_done = 1;
+          next_ar_edge = cycle;
         end
         if (r_hs && ar_done) begin
           read_aborted[r_current.id] = 0;
@@ -1421,6 +1462,17 @@ module ulcl_tb;
           read_done_id = r_current.id;
           r_active = 0;
         end
+      end
+
+      // Promote the address sent ahead to the current read
+      if (!r_active && next_active) begin
+        r_current = r_next;
+        r_active = 1;
+        ar_done = next_ar_done;
+        ar_edge = next_ar_edge;
+        ar_wait = 0;
+        r_wait = r_next.r_delay;
+        next_active = 0;
       end
 
       p_awready = s_awready;
@@ -1458,6 +1510,13 @@ module ulcl_tb;
           ar_wait = r_current.ar_delay;
           r_wait = r_current.r_delay;
         end
+
+        // Offer the next read address while the current one waits for its data
+        if (r_active && ar_done && !next_active && read_q.size() > 0 && read_q[0].ahead) begin
+          r_next = read_q.pop_front();
+          next_active = 1;
+          next_ar_done = 0;
+        end
       end
       if (w_active) begin
         s_axi_awaddr = w_current.addr;
@@ -1483,6 +1542,10 @@ module ulcl_tb;
         s_axi_arvalid = !ar_done && ar_wait == 0;
         if (ar_wait > 0)
           ar_wait--;
+        if (ar_done && next_active && !next_ar_done) begin
+          s_axi_araddr = r_next.addr;
+          s_axi_arvalid = 1;
+        end
         s_axi_rready = ar_done && r_wait == 0;
         if (ar_done && r_wait > 0)
           r_wait--;
@@ -1519,11 +1582,13 @@ module ulcl_tb;
     last_write_edge = last_write_aborted ? -1 : write_edge[request.id];
   endtask
 
-  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input int ar_delay = 0, input int r_delay = 0);
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input int ar_delay = 0, input int r_delay = 0,
+                          input bit ahead = 0);
     read_request_t request;
     request.addr = addr;
     request.ar_delay = ar_delay;
     request.r_delay = r_delay;
+    request.ahead = ahead;
     request.id = ++read_next_id;
     read_q.push_back(request);
     while (read_done_id < request.id) begin
@@ -2437,6 +2502,7 @@ module ulcl_tb;
 
   task automatic test_ctl_reset();
     logic [31:0] data;
+    longint edges;
     $display("[%0d] ctl_reset: control reset alone in mid-traffic", cycle);
     stim.reg_write(REG_IRQ_ENABLE, 32'h7FF);
     stim.reg_write(REG_PARITY_INJECT, 32'h0);
@@ -2498,6 +2564,29 @@ module ulcl_tb;
     run_ops();
     if (expect_ctl_episode)
       fail("ctl_rst_out_n did not pulse after a one-cycle control reset");
+
+    // Pulses of one to four cycles from either phase of ctl_clk_out, each followed by a read
+    stim.send_random(60, 0, 0);
+    for (int length = 1; length <= 4; length++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        $display("[%0d] ctl_reset: %0d-cycle pulse, %0d cycles after a ctl_clk_out edge", cycle, length, phase);
+        edges = ctl_edges;
+        while (ctl_edges == edges)
+          @(negedge core_clk);
+        wait_cycles(phase);
+        ctl_reset_request = 1;
+        wait_cycles(length);
+        ctl_reset_request = 0;
+        reset_control_shadow();
+        wait_cycles(4);
+        wait_master_ready();
+        stim.expect_read(REG_ID, ID_VALUE, '1, "ID in the first cycle after a control reset");
+        run_ops();
+        if (expect_ctl_episode)
+          fail($sformatf("ctl_rst_out_n did not pulse after a %0d-cycle control reset", length));
+      end
+    end
+    final_checks();
 
     // Clear a finished readback by a control reset
     stim.readback(KIND_TEMPLATE, 0, 4);
@@ -2653,6 +2742,7 @@ module ulcl_tb;
 
   task automatic test_axi();
     logic [31:0] data;
+    logic [31:0] second_data;
     $display("[%0d] axi: channel order, back-pressure, strobes, unmapped addresses", cycle);
     stim.expect_read(REG_ID, ID_VALUE, '1, "ID");
 
@@ -2721,6 +2811,23 @@ module ulcl_tb;
     stim.write_trie(4, 1999, {$urandom, 6'h0});
     stim.readback(KIND_TRIE, 4, 1999);
     run_ops();
+
+    // Next read address offered while the last read waits for its data
+    $display("[%0d] axi: read address offered ahead of the data, R held for 0 to 6 cycles", cycle);
+    for (int n = 0; n < 4; n++) begin
+      fork
+        axi_read(REG_ID, data, 0, 2 * n);
+        begin
+          #(period_ns / 16.0);
+          axi_read(REG_TABLE_WDATA + 12'h4, second_data, 0, n % 2, 1);
+        end
+      join
+      if (data != ID_VALUE)
+        fail($sformatf("ID read with the next address offered returned %08h", data));
+      if (second_data != staged[1])
+        fail($sformatf("WDATA1 read offered ahead returned %08h, expected %08h", second_data, staged[1]));
+    end
+
     check_register_aliasing();
     final_checks();
   endtask

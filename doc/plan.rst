@@ -563,7 +563,7 @@ average use of the routing resources is 22%, but the hold block is the hot
 spot. Each of its macros has about 775 pins on its west edge, and the wires of
 the inner columns cross the western column on M6, the only horizontal layer
 above the macros. Global routing therefore runs up to 30 passes to clear the
-overflow there, and what is left, under a hundred tracks in run route-1, goes
+overflow there, and what is left, 128 tracks in run route-1, goes
 on to detailed routing, which works on the real tracks. The count is recorded
 for each run.
 

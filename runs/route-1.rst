@@ -3,7 +3,7 @@ route-1
 =======
 
 Run route-1 took the frozen RTL (commit 35eb53c) from an empty build folder
-through every stage to GDS on 12 threads, with the flow of commit @@COMMIT@@,
+through every stage to GDS on 14 threads, with the flow of commit 37dc213,
 and then ran the whole sign-off on the result. It is the run that `make
 signoff` repeats.
 
@@ -25,16 +25,19 @@ stopped there. A trial that also removed the derating of M5 to M7 over every
 macro did worse (4,374 tracks after pass 5, 2,587 after pass 15, 848 after
 pass 20) and was stopped.
 
-Two changes followed (commit 0244d71). The hook before global routing takes
-the non-default rule off the 42 clock nets that the tree gave it, so that the
-recovery loop never starts. Overflow left after 40 passes goes on to detailed
-routing, which has the real tracks, and the flow's later incremental routes
-and antenna repairs accept it instead of stopping the stage.
+Three changes followed (commits 0244d71 and 37dc213). The hook before global
+routing takes the non-default rule off the 42 clock nets that the tree gave
+it, so that the recovery loop never starts. Overflow left after 30 passes
+goes on to detailed routing, which has the real tracks, and the flow's later
+incremental routes and antenna repairs accept it instead of stopping the
+stage. The flow's repair on global-route parasitics is skipped: in a first
+attempt with 40 passes it took about 70 ms a net, and was stopped after
+20,000 of 103,000 nets in 40 minutes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Congestion report
+   * - Congestion report, 40 passes (stopped in repair)
      - Tiles over capacity
      - Overflow (tracks)
    * - After pass 5
@@ -56,19 +59,22 @@ and antenna repairs accept it instead of stopping the stage.
      - n/a
      - 9
 
-The router's own summary after the last pass::
+The run that went on to detailed routing stopped after 30 passes. Its own
+summary::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-  M4             2146757        402973           18.77%             1 /  0 /  3
-  M5             2784696        662720           23.80%             0 /  1 /  5
-  M6             2597048        717513           27.63%             1 /  0 /  1
-  Total         14950034       3302413           22.09%             2 /  1 /  9
-  [INFO GRT-0303] Global routing runtime = 01:18:13
+  M2             2214579        455712           20.58%             1 /  0 / 21
+  M4             2146757        401812           18.72%             2 /  0 / 31
+  M6             2597048        702290           27.04%             2 /  0 / 76
+  Total         14950034       3156998           21.12%             5 /  0 / 128
+  [INFO GRT-0303] Global routing runtime = 00:44:49
 
-The block uses 22% of the routing resources on average. The overflow is
-local, on the west edge of the hold macros H0 and H2 and over them, where M6
-is the only horizontal layer above the macros and the wires of the inner
-columns cross to the logic in the west. Global routing took 78 minutes,
-most of it in the last 15 passes.
+The block uses 21% of the routing resources on average. The 128 tracks of
+overflow are all horizontal and local, on the west edge of the hold macros H0
+and H2 and over them, where M6 is the only horizontal layer above the macros
+and the wires of the inner columns cross to the logic in the west. The last
+ten of 40 passes took 40 minutes for under 100 tracks.
+
+.. image:: route-1-congestion.png
 
 @@REST@@

@@ -367,8 +367,9 @@ TABLE_RDATA registers that a readback does not name are undefined after it.
 Registers
 =========
 
-The AXI4-Lite byte address is 12 bits. Unmapped addresses read 0 and ignore
-writes. Writes to RW registers honour ``wstrb`` per byte. W1C and command
+The AXI4-Lite byte address is 12 bits. Every access is to a whole 32-bit
+register, so address bits 1 and 0 are ignored. Unmapped addresses read 0 and
+ignore writes. Writes to RW registers honour ``wstrb`` per byte. W1C and command
 registers act on the bytes enabled. Bits not listed read 0.
 
 =============  =================  ======  =====================================================

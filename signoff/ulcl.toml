@@ -39,6 +39,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after placement"
 
+[[allow]]
+what = "constant_output"
+names = ["hdr_out_delta[0]", "hdr_out_delta[1]", "s_axi_bresp", "s_axi_rresp"]
+reason = "the displacement is a whole number of 4-byte words, so its two low bits are 0, and every AXI4-Lite response is OKAY (ULCL slice interface, ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every access is to a whole 32-bit register, so the two low address bits are ignored (ULCL slice interface, registers)"
+
 [power]
 workload = "test=workload"
 # Full load only, between the first header offered and the last beat taken

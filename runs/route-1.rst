@@ -4,8 +4,12 @@ route-1
 
 Run route-1 took the frozen RTL (commit 35eb53c) from an empty build folder
 through every stage to GDS on 14 threads, with the flow of commit 37dc213,
-and then ran the whole sign-off on the result. It is the run that `make
-signoff` repeats.
+and was meant to run the whole sign-off on the result, as `make signoff`
+does. Synthesis to the clock tree ran from an empty build folder with commit
+bb7c839, whose settings for those stages are the same at 37dc213, and global
+routing onwards ran on a copy of that folder. Detailed routing had not
+converged when the run was stopped, so the run has no GDS and no sign-off
+report.
 
 Global route
 ============
@@ -77,4 +81,97 @@ ten of 40 passes took 40 minutes for under 100 tracks.
 
 .. image:: route-1-congestion.png
 
-@@REST@@
+Detailed route
+==============
+
+Detailed routing started from the global route with 128 tracks of overflow,
+on 14 threads and about 25 GB of memory. The violations fell by about a fifth
+in each iteration after the fourth, and each iteration took 5 to 6 minutes::
+
+  [INFO DRT-0199]   Number of violations = 53229.
+  [INFO DRT-0199]   Number of violations = 15709.
+  [INFO DRT-0199]   Number of violations = 13577.
+  ...
+  [INFO DRT-0199]   Number of violations = 1166.
+  [INFO DRT-0199]   Number of violations = 864.
+  [INFO DRT-0199]   Number of violations = 710.
+  [INFO DRT-0199]   Number of violations = 576.
+  [INFO DRT-0199]   Number of violations = 451.
+
+The run was stopped in the tenth iteration, 90 minutes into detailed routing.
+At that rate another 20 or so iterations would have been needed, so no
+routed database, fill, GDS or sign-off came of it.
+
+Timing after the tree
+=====================
+
+Read one corner at a time with the functional SDC and estimated parasitics,
+after the flow's repair (runs/reports/route-1-cts-paths.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS and TNS at SS
+     - -75.5 ps, -19.8 ns
+   * - Worst setup path
+     - ``hdr_out_ready`` (500 ps budget from the mean clock arrival of
+       585 ps) through its fan-out into the rewrite lane selects, whose
+       clock arrives at 456 ps
+   * - Hold WNS and TNS at FF
+     - -47.7 ps, -1.16 ns
+   * - Worst hold path
+     - a scan hop from the result store (clock at 284 ps at FF) into
+       extract (clock at 425 ps), with three hold buffers
+
+Both misses come from the spread of the clock arrivals between the gated
+groups and the ungated trunk, about 130 ps at SS against the 80 ps target.
+The flow's hold repair stopped at -141.5 ps on a scan input, because with
+both corners loaded the divided clock gets mixed latencies, and it inserted
+8,763 hold buffers.
+
+Checks on the clock tree database
+=================================
+
+The implementation figures check and part of the sign-off ran on the clock
+tree database while detailed routing went on. They stand for the final
+netlist only as estimates, since routing adds only fill and any antenna
+diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Hold buffers (design_figures)
+     - 8,763 cells, 638.8 um2, 4.49% of logic cell area (under 10%)
+   * - SLVT (design_figures)
+     - 3,004 of 100,080 logic cells, 3.00% (at most 32%)
+   * - Utilization (design_figures)
+     - 55.0% of the core with macros and every cell, 20.7% of the free
+       area for logic
+   * - signoff size
+     - pass, 86,040 synthesized cells
+   * - signoff gatesim, equiv, crossings
+     - pass
+   * - signoff structure
+     - 6 constant output bits and 4 unread input bits, all as the interface
+       states (the two low bits of ``hdr_out_delta``, the AXI responses and
+       the two low address bits), now listed with their reasons
+   * - signoff rtl
+     - fail: 128 flops of the result store (``l_old``, bits 1 and 0 of each
+       of 64 entries, always 0) have no partner in the RTL, where they are
+       constant, and 38 outputs and 242 registers then differ over random
+       cycles. ``header_delta[5]`` of egress was merged with another bit.
+
+Next
+====
+
+The hold block is the routing problem. Its four inner macros' pins face
+channels whose wires must cross the western column on M6 to reach the logic
+in the west, and both global and detailed routing spend most of their time
+there. The next floorplan should put the hold write logic beside the pins,
+or turn the inner columns so that fewer wires cross the block, and be judged
+at global route before detailed routing starts. The rtl check calls for
+storing only bits 6 to 2 of ``l_old``, the first change after the freeze.

@@ -176,3 +176,13 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - n/a
      - n/a
      - `grt-2 <grt-2.rst>`_
+   * - route-1
+     - 37dc213
+     - detailed route, stopped at iteration 10 with 451 violations
+     - -75.5 (one corner, after the tree)
+     - -19.8
+     - -47.7 (FF, one corner)
+     - 128 after pass 30 (9 after pass 40 in a first attempt)
+     - 451 (not converged)
+     - 14,234 logic cells and 51,055 macros
+     - `route-1 <route-1.rst>`_

@@ -22,52 +22,88 @@ repair and clock buffers light grey.
 ## Targets
 
 The targets are the specification's (the customer's requirements and the
-ULCL slice design specification). Nothing is signed off yet: the design has
-been taken through placement only, so the clock tree, routing, power and IR
-targets have no figure.
+ULCL slice design specification). Nothing is signed off. The first full pass,
+run route-1, reached detailed routing but did not converge there, so there is
+no routed database, GDS or whole sign-off run yet, and the figures below come
+from the clock tree database of that run unless another run is named.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Header interval, workload | at most 2.0 cycles | 2.00 | signoff bench, 6155d06 | met |
-| Beat 0 in to last beat out | at most 19 cycles | 18 | signoff bench, 6155d06 | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -2.6 ps after placement repair (-22.8 before) | place-7, e31aec5 | placed only |
-| Hold at FF, 10 ps | slack not negative | 0.0 ps with ideal clocks, 190 hold buffers | place-7, e31aec5 | placed only |
-| Cells | about 48,000 (estimate) | 86,225 synthesized | synth-64, 05b1ff1 | over the estimate, see below |
-| Outline | 3:2 at 53% | 423.6 x 282.4 um, 53.4% | place-7, e31aec5 | met |
-| SLVT share | at most 32% of cells | 2.6% | place-7, e31aec5 | placed only |
+| Header interval, workload | at most 2.0 cycles | 2.00 | signoff bench in CI, f9c1447 | met |
+| Beat 0 in to last beat out | at most 19 cycles | 18 | signoff bench in CI, f9c1447 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -75.5 ps after the tree, one corner, estimated parasitics | route-1, 37dc213 | missed |
+| Hold at FF, 10 ps | slack not negative | -47.7 ps after the tree, one corner, estimated parasitics | route-1, 37dc213 | missed |
+| Cells | about 48,000 (estimate) | 86,040 synthesized | route-1, RTL of 35eb53c | over the estimate, see below |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, 53.0% at scan size | frozen, 35eb53c | met |
+| SLVT share | at most 32% of cells | 3.00% | route-1, 37dc213 | met after the tree |
+| Hold buffers | under 10% of cell area | 4.49% (8,763 cells) | route-1, 37dc213 | met after the tree |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | floorplan check, every CI run | met in the settings |
-| Core skew | 80 ps with macro latency | not measured | stock tree only (cts-2, 35eb53c) | open |
-| Insertion delay | 350 ps core, 420 ps control | not measured | no clock tree yet | open |
-| Hold buffers | under 10% of cell area | not measured after the tree | no clock tree yet | open |
-| Idle power | at most 15% of full load | not measured | no routed design | open |
+| Core skew | 80 ps with macro latency | about 130 ps at SS, estimated parasitics | cts-3d, 35eb53c | missed |
+| Insertion delay | 350 ps core, 420 ps control | about 516 ps core mean at SS | cts-3d, 35eb53c | missed |
+| Idle power | at most 15% of full load | 15.6% (13.9 of 89.1 mW, TT, estimated parasitics) | cts-3a, 35eb53c | missed |
 | Static IR drop | at most 3% per rail | not measured | no routed design | open |
 
-The synthesized design is 86,225 cells at `SHIFT_REACH` 64, and no reach in
+The synthesized design is 86,040 cells at `SHIFT_REACH` 64, and no reach in
 the accepted range of 48 to 96 comes near the 48,000 estimate (84,221 at 48,
 86,206 at 96, runs synth-48 and synth-96). The storage (result store, output
 queue, template attribute copy, table staging) dominates, and ASAP7 has no
 flip-flop with an enable. The reach stays at 64, the smallest that loses no
-valid header. The run record "Shift reach trial synthesis" in runs/ has the figures.
+valid header. The run record "Shift reach trial synthesis" in runs/ has the
+figures.
+
+## RTL freeze
+
+The RTL is frozen at commit 35eb53c. From then on, an RTL change needs a
+reason from a report, a review finding or a failing test. The frozen netlist
+gives this outline at 3:2 and 53% starting utilization, counting the macros
+and every flip-flop at its scan size, and the outline is fixed.
+
+| Outline | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Core | 424.008 | 282.690 | 119,862.8 |
+| Die, 2.16 um margin | 428.328 | 287.010 | 122,934.4 |
+
+The macros take 51,055.2 um2 and the standard cells 12,475.0 um2 at scan
+size, so the core is (51,055.2 + 12,475.0) / 0.53 = 119,868.4 um2 before it
+is snapped to sites and rows. The floorplan step of every run prints these
+figures.
+
+The reports so far call for these RTL changes after the freeze, each with
+its report as the reason:
+
+- Store only bits 6 to 2 of the result store's `l_old`. Bits 1 and 0 are
+  always 0, synthesis keeps them as 128 flops, and the sign-off `rtl` check
+  fails on them (route-1).
+- Register `hdr_out_ready` before its fan-out into the rewrite lane selects,
+  the worst setup path at SS (route-1).
+- Gate the clocks of the wide ingress and source match registers while they
+  idle, to bring idle power under 15% (cts-3a).
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the review table with every
-finding of the plan reviews and of implementation, the full RTL with every
-unit and all 23 macros at size, the self-checking testbench and reference
-model (twelve runs, passing in `signoff run --only lock,design,bench`), the
-constraints for the `func` and `shift` modes, the flow to placement with the
-designed floorplan, pins, power grid, scan flop swap and sixteen scan chains
-stitched by placement, and placed timing at SS within a few picoseconds of
-the period.
+Closed: the specification and interface (doc/), the review table, the full
+RTL with all 23 macros at size, the self-checking testbench and reference
+model with 100% line and branch coverage, the constraints for `func` and
+`shift`, and the flow from synthesis through the floorplan, pins, power grid,
+scan stitching by placement into sixteen chains, the clock tree with the
+control clock balanced as a gate of `core_clk` and `ctl_clk_out` forwarded by
+hand, and global routing with its overflow recorded.
 
-Open, and listed in signoff/pending with their figures: the clock tree,
-routing, GDS and the full sign-off run in both modes; the project's own
-scripts for skew, insertion delay, hold buffer share and idle power;
-coverage; RTL freeze. The stock clock tree (runs cts-1 and cts-2) builds
-every branch, the control branch included since commit 35eb53c, but leaves
--280 ps of setup and -868 ps of hold at the crossings between ctl_clk,
-the gated groups and the core_clk trunk, and on scan hops between them. The
-designed trunk of the specification is the next step.
+Open, with their figures in signoff/pending and runs/:
+
+- Detailed routing of the hold and template block does not converge in
+  time (route-1 stopped at 451 violations after 10 iterations), so there is
+  no GDS, fill or whole sign-off run yet. The global route leaves 128 tracks
+  of overflow over the western hold macros for detailed routing.
+- Setup (-75.5 ps at SS) and hold (-47.7 ps at FF) after the tree, both from
+  about 130 ps of spread between the gated groups and the ungated trunk.
+  The designed `core_clk` trunk of the specification is not built, and the
+  stock tree gives the skew and insertion misses.
+- The sign-off `rtl` check fails on the redundant `l_old` bits (above).
+- Idle power is 15.6% of full load, just over the target.
+- Mutants 17 and 28 (clock gates held open) and 94 (bit 27 of a 32-bit
+  counter) survive the bench. The first two change only power, and the third
+  needs 2^27 headers.
 
 ## Build and test
 
@@ -76,12 +112,27 @@ The test command, which CI runs, is
     make ci
 
 It takes about 23 minutes from an empty build folder on 4 cores (commit
-35eb53c). It runs `signoff run signoff/ulcl.toml --only lock,design,bench,mutants`, the
-four-state reset check and its bad input, the flow through global placement,
-the floorplan and scan check and its bad inputs, the scan shift simulation
-through all sixteen chains and its bad input, and `signoff run --early` on
-the placed database. Other targets: `make place-timing` (placement with the
-flow's timing repair), `make place-report`, `make picture`.
+f9c1447). It runs `signoff run signoff/ulcl.toml --only
+lock,design,bench,coverage,mutants`, the four-state reset check and its bad
+input, the flow through global placement, the floorplan and scan check and
+its bad inputs, the scan shift simulation through all sixteen chains and its
+bad input, the implementation figures check and its bad inputs, and `signoff
+run --early` on the placed database.
+
+    make signoff NUM_CORES=14
+
+rebuilds every stage from synthesis to GDS, runs the whole sign-off
+(`signoff-run`: both modes, SS, TT and FF, DRC and LVS) and then the
+project's own checks on the final database: the scan shift simulation
+(`scan-shift-final`), the hold buffer, SLVT and utilization figures
+(`design-figures`), the clock tree report (`clock-report`), idle power
+against full load (`idle-power`), the four-state reset check (`fourstate`)
+and the routed and congestion pictures (`picture-final`). Every step runs
+even when an earlier one fails, and the target fails if any of them did.
+Synthesis to the clock tree takes about 30 minutes and global routing 45
+(route-1); detailed routing took over 90 minutes without converging. Other
+targets: `make place-timing`, `make place-report`, `make picture`, `make
+cts`, `make grt`.
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.
@@ -93,7 +144,7 @@ repository (for example under /var/cache) and starts empty on a new machine.
 - OpenROAD-flow-scripts with its ASAP7 platform (in /opt/orfs/flow), OpenROAD
   and Yosys with read_slang.
 - Verilator 5 and Icarus Verilog 13.
-- KLayout's Python module (for `make picture`).
+- KLayout's Python module (for the pictures).
 
 ## Layout
 

@@ -565,7 +565,9 @@ the inner columns cross the western column on M6, the only horizontal layer
 above the macros. Global routing therefore runs up to 30 passes to clear the
 overflow there, and what is left, 128 tracks in run route-1, goes
 on to detailed routing, which works on the real tracks. The count is recorded
-for each run.
+for each run. In route-1 detailed routing still had 451 violations after 10
+iterations, so this block needs a floorplan with fewer wires across the
+western column before the design can be routed.
 
 The clock nets route without the tree's double-spacing rule. Otherwise the
 router's congestion recovery takes the rule off one clock net at a time and

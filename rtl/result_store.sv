@@ -27,14 +27,17 @@ module result_store (
   logic [63:0]       ready;
   logic [63:0][5:0]  branch;
   logic [63:0][2:0]  drop;
-  logic [6:0]        l_old [64];
+  // The old header length is a whole number of 4-byte words, so its two low
+  // bits are always 0 and only bits 6 to 2 are stored (sign-off rtl check,
+  // run route-1: synthesis kept the two constant bits as 128 flip-flops).
+  logic [6:2]        l_old [64];
   logic [15:0]       inner_len [64];
   logic [23:0]       meta [64];
 
   // Store header fields at E5
   always_ff @(posedge clk) begin
     if (early_write) begin
-      l_old[early_slot] <= early_l_old;
+      l_old[early_slot] <= early_l_old[6:2];
       inner_len[early_slot] <= early_inner_len;
       meta[early_slot] <= early_meta;
     end
@@ -125,7 +128,7 @@ module result_store (
   assign read_ready = head_ready;
   assign read_branch = head_branch;
   assign read_drop = (late_valid & late_head) ? late_drop : head_drop;
-  assign read_l_old = l_old[read_slot];
+  assign read_l_old = {l_old[read_slot], 2'b00};
   assign read_inner_len = inner_len[read_slot];
   assign read_meta = meta[read_slot];
 

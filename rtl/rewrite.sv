@@ -189,14 +189,16 @@ module rewrite
 
   logic [511:0] new_beat0;
   logic [511:0] new_beat1;
-  logic [37:0]  new_side;
+  logic [35:0]  new_side;
 
   for (genvar j = 0; j < 16; j++) begin : g_beats
     assign new_beat0[32*j +: 32] = out_word[j];
     assign new_beat1[32*j +: 32] = out_word[16+j];
   end
 
-  assign new_side = {staged_meta, staged_branch, staged_delta};
+  // The displacement is a whole number of 4-byte words, so its two low bits
+  // are always 0 and are not stored (sign-off rtl check, run route-1).
+  assign new_side = {staged_meta, staged_branch, staged_delta[7:2]};
 
   // Output queue of three headers, six beat places
   // The port drives the beat at the read position through a one-hot select
@@ -204,7 +206,7 @@ module rewrite
   // and the valid and last flags, never the beat registers.
   logic [511:0]    queue_beat0 [3];
   logic [511:0]    queue_beat1 [3];
-  logic [37:0]     queue_side [3];
+  logic [35:0]     queue_side [3];
   logic [2:0]      write_select;
   logic [2:0]      read_select;
   logic [31:0][5:0] beat_select;
@@ -252,9 +254,10 @@ module rewrite
     end
   end
 
-  assign {hdr_out_meta, hdr_out_branch, hdr_out_delta} = ({38{read_select[0]}} & queue_side[0])
-                                                       | ({38{read_select[1]}} & queue_side[1])
-                                                       | ({38{read_select[2]}} & queue_side[2]);
+  assign {hdr_out_meta, hdr_out_branch, hdr_out_delta[7:2]} = ({36{read_select[0]}} & queue_side[0])
+                                                            | ({36{read_select[1]}} & queue_side[1])
+                                                            | ({36{read_select[2]}} & queue_side[2]);
+  assign hdr_out_delta[1:0] = 2'b00;
 
   // Move the positions and the count
   logic [2:0] count_next;

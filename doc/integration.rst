@@ -64,7 +64,7 @@ South  ``scan_in``, ``scan_en``, ``core_rst_n``, ``ctl_rst_n``,
 Buses are placed lowest bit first. The handshakes sit at the middle of the
 west and east edges because they steer both halves of the data bus inside the
 block. The south pins sit in the window between the prefix banks and the hold
-and template macros, east of the middle of the south edge.
+column, x 221.5 to 380.9 um from the die's lower-left corner.
 
 
 Control clock and reset

@@ -434,65 +434,73 @@ Rows
 .. code-block:: text
 
                                   north
-     +------+---------------------------------------+---------+
-     |      | T0  T1  T2  T3  T4  T5  T6  T7  CTX    |         |
-     | in-  | trie row, flush with the top edge      | rewrite |
-   W | gress| R0 and MX alternating, 12 um channels  | and     | E
-     | and  +---------------------------------------+ output  |
-     | ex-  | decide, result store, hold write stage, table port|
-     | tract+------------------------+-------+-----+---+-----+
-     |      | P0P1  P2P3  P4P5  P6P7 |  ctl  |     |H0|H1|B0 |
-     |      | prefix pairs           |       |     |H2|H3|B1 |
-     +------+------------------------+-------+-----+---------+
+     +---+---------------------------------------+--+----+--+---+
+     |   | T0  T1  T2  T3  T4  T5  T6  T7  CTX    |B1| ch |B0|   |
+     | W | trie row, flush with the top edge      +--+    +--+ e |
+     | e | R0 and MX alternating, 12 um channels  |          | a |
+     | s |                                        | rewrite  +--+ s
+     | t +---------------------------------------+ and      |H3| t |
+   W |   | decide, result store, hold write stage,  output  +--+   | E
+     | s | table port, ingress and extract                  |H2| s |
+     | t +------------------------+                         +--+ t |
+     | r | P0P1  P2P3  P4P5  P6P7 |  ctl, pin window        |H1| r |
+     | i | prefix pairs           |                         +--+ i |
+     | p |                        |                         |H0| p |
+     +---+------------------------+-------------------------+--+---+
                           south pins in the control window
 
 =========  ==================================================================  ==========
 Band       Contents                                                            Width (um)
 =========  ==================================================================  ==========
-Top        ingress and extract column 40, nine 2048x39 macros with             422.4
-           12 um channels (9 x 32.33 = 291), rewrite column 91.4
-Bottom     ingress and extract column 40, four prefix pairs with 5.4 um        422.4
-           gaps (4 x (2 x 16.72 + 10 + 5.4) = 199.4), control logic and
-           pin window 31.2, hold and template block
-           (3 x 33.25 + 2 channels of 26 = 151.8)
-Height     trie row 166.6, middle band 31.3, prefix banks 84.0                 281.9
+Top        west strip 20, nine 2048x39 macros with 12 um channels              424.0
+           (9 x 32.33 = 291), template pair B1 (MY) and B0 (R0) facing a
+           29 um channel, east strip 8
+Bottom     west strip 20, four prefix pairs with 5.4 um gaps                   424.0
+           (4 x (2 x 16.72 + 10 + 5.4) = 195.4), control logic and pin
+           window, hold column H0..H3 (33.25), east strip 8
+Height     trie row 166.6, middle band 30.5, prefix banks 84.0                 282.7
 =========  ==================================================================  ==========
 
 The trie row follows the lookup from west to east, flush with the top edge
-(y from 115.3 to 281.9). Every trie macro has its pins on the west edge, with a
-12 um channel on that side for its address select. Every second macro is
-flipped (MX), which puts the read data of level k, in the lower 67 um of an R0
-macro, level with the address pins of level k+1 near the bottom of the MX
-macro. Each hop therefore crosses one macro width and one channel, about 32 um,
-on M5 to M7 over the macro.
+(y from 116.6 to 283.2 in run route-2). Every trie macro has its pins on the
+west edge, with a 12 um channel on that side for its address select. Every
+second macro is flipped (MX), which puts the read data of level k, in the
+lower 67 um of an R0 macro, level with the address pins of level k+1 near the
+bottom of the MX macro. Each hop therefore crosses one macro width and one
+channel, about 32 um, on M5 to M7 over the macro.
 
 The prefix banks stand in pairs. The west bank of each pair is MY and the east
 bank R0, so both pin edges face the shared 10 um channel.
 
-The hold and template macros form a block of three columns by two rows, flush
-with the south and east edges (x 274.4 to 426.2). All six are R0, so every pin
-edge faces a 26 um channel or the control area on its west side, and the
-1,536 read bits run up the channels into the rewrite column. Each macro has
-about 775 pins on its west edge. With 10 um channels the wires of the inner
-columns found no way north and crossed the western macros on M6, and global
-routing overflowed (run grt-1). The channels are kept at no more than half
-cell density by partial placement blockages. The block is two
-macro heights and a halo tall, more than the 84 um of the prefix band, so it
-rises into the middle band, but only under the context macro and the rewrite
-column, where the band carries no through traffic.
+The four hold macros stand in one column on the east edge, R0, 8 um from the
+core edge (x 384.9 to 418.2, y 2.2 to 204.5). Every hold pin faces the open
+logic area in the west, where the hold write data arrives and the rewrite
+logic that reads the 1,024 hold bits sits. The template pair stands at the
+north end of the same column, flush with the top edge: B1 mirrored (MY) just
+east of the context macro and B0 (R0) above the hold column, so both pin
+edges face a shared 29 um channel that opens south onto the rewrite logic.
+The middle of that channel is kept free of logic by a soft placement
+blockage. The 553 output wires cross the hold column on M6, over four macro
+heights, to the east pins; the 8 um east strip lets their M4 pin wires rise
+to M6.
 
-The ingress and extract logic is planned for the west column, but it is not
-held there. Left free, the placer pulls the ingress registers about 250 um
-east towards the hold buffer (run place-5), so the header bits cross the
-middle band on their way in. A region over the column stopped global
-placement (run place-6) and was removed. Placed timing is met without it,
-and the first global route must judge the congestion it leaves in the
-middle band.
+The hold and template macros first formed a block of three columns by two
+rows in the south-east corner, all R0. There the inner columns' pins faced
+the back of their western neighbour, so about 2,000 wires from the logic in
+the west crossed the western column on M6, the only horizontal layer above
+the macros. Global routing left 128 tracks of overflow there after 30 passes,
+and detailed routing still had 451 violations after 10 iterations (run
+route-1), so the block became the column above.
 
-The hold write data crosses the die from the ingress column through a register
-stage in the middle band, which costs no latency because the write may take any
-odd edge before E14. It may route over the prefix banks on M6. The middle band
-is the congestion risk of this floorplan and is judged at global route first.
+The ingress and extract logic is not held in the west: left free, the placer
+pulls the ingress registers east towards the hold buffer (run place-5), and a
+region over a west column stopped global placement (run place-6). The west
+strip is therefore 20 um, enough for the west pins' wires to rise onto M6
+over the trie and prefix macros.
+
+The hold write data crosses the die from the ingress logic through a register
+stage, which costs no latency because the write may take any odd edge before
+E14. It may route over the prefix banks on M6.
 
 Pins
 ----
@@ -500,9 +508,9 @@ Pins
 =====  ==================================================  =====  =============
 Edge   Group                                               Pins   Layers
 =====  ==================================================  =====  =============
-West   ``hdr_in_*``                                        550    M4, M6
-East   ``hdr_out_*``                                       553    M4, M6
-South  ``core_clk``, resets, scan, ``ctl_clk_out``,         145    M5, M7
+West   ``hdr_in_*``                                        550    M4
+East   ``hdr_out_*``                                       553    M4
+South  ``core_clk``, resets, scan, ``ctl_clk_out``,         145    M5
        ``ctl_rst_out_n``, ``ctl_irq``, ``s_axi_*``
 North  none
 =====  ==================================================  =====  =============
@@ -530,8 +538,8 @@ of the output queue. From the north end of the edge they needed about 250 ps of
 wire before the first gate (run place-1, corrected in place-2).
 
 The south pins sit in the window between the last prefix pair and the hold
-block, about 45 um wide, at about 0.3 um per pin. From west to east they are
-the scan inputs, ``scan_en``, the resets, ``core_clk``, ``ctl_clk_out``,
+column, x 221.5 to 380.9 um, at about 1.1 um per pin. From west to east they
+are the scan inputs, ``scan_en``, the resets, ``core_clk``, ``ctl_clk_out``,
 ``ctl_rst_out_n``, ``ctl_irq``, the AXI4-Lite channels and the scan outputs.
 The trunk of ``core_clk`` rises on M7 from that window.
 

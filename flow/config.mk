@@ -37,6 +37,8 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_UTILIZATION_TARGET = 53
 export CORE_ASPECT             = 1.5
 export CORE_MARGIN_UM          = 2.16
+# Core outline fixed at RTL freeze (commit 35eb53c): width and height in um
+export ULCL_FROZEN_CORE        = 424.008 282.690
 export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL           = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl

@@ -36,10 +36,13 @@ set core_area [expr {($macro_area + $cell_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_width / $aspect}]
 
-# Keep the trie row above the two rows of hold and template macros, with halos between them
-# and up to one 2.16 um macro grid step lost at each of the two rows.
+# Keep the trie row above the prefix row, and the hold column of four macros
+# below the template pair, with halos between them and up to one 2.16 um macro
+# grid step lost at each macro.
 set halo $::env(MACRO_ROWS_HALO_Y)
-set stack_height [expr {166.6 + 2 * 46.8 + 4 * $halo + 2 * 2.16}]
+set trie_stack [expr {166.6 + 84.0 + 4 * $halo + 2 * 2.16}]
+set hold_stack [expr {5 * (46.8 + 2 * $halo + 2.16)}]
+set stack_height [expr {max($trie_stack, $hold_stack)}]
 if {$core_height < $stack_height} {
   puts "ULCL floorplan: core height [format %.3f $core_height] um is below the macro stack of [format %.3f $stack_height] um, so the core grows at the same aspect"
   set core_height $stack_height
@@ -54,6 +57,18 @@ set margin $::env(CORE_MARGIN_UM)
 puts "ULCL floorplan: macros [format %.1f $macro_area] um2, standard cells [format %.1f $cell_area] um2 ($flop_count flops at scan size)"
 puts "ULCL floorplan: core area ([format %.1f $macro_area] + [format %.1f $cell_area]) / $utilization = [format %.1f $core_area] um2"
 puts "ULCL floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um at aspect $aspect, margin $margin um"
+
+# The outline was fixed at RTL freeze. The derived core is printed for
+# comparison, and the frozen one is used.
+if {[info exists ::env(ULCL_FROZEN_CORE)] && $::env(ULCL_FROZEN_CORE) ne ""} {
+  lassign $::env(ULCL_FROZEN_CORE) frozen_width frozen_height
+  set core_width $frozen_width
+  set core_height $frozen_height
+  if {$core_height < $stack_height} {
+    error "ULCL floorplan: frozen core height $core_height um is below the macro stack of [format %.3f $stack_height] um"
+  }
+  puts "ULCL floorplan: frozen core [format %.3f $core_width] x [format %.3f $core_height] um, utilization [format %.2f [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]% at scan size"
+}
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]

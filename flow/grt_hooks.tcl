@@ -5,29 +5,26 @@
 # minutes, and M6 alone over the block did not help (runs grt-2 and grt-3).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
-# Give back M6 over the hold and template block, where no pin needs access room.
-# The inner columns' wires cross the western macros on M6, the only horizontal
-# layer above their obstruction, and at the stock derating global routing kept
-# 306 tracks of overflow there after 25 passes (run grt-2).
+# Give back M6 over each hold and template macro, where no pin needs access
+# room. The 553 output wires cross the hold column on M6, the only horizontal
+# layer above the macros' obstruction (M1 to M4). In the earlier block of three
+# columns by two rows, the stock derating left 306 tracks of overflow on M6
+# over the western column after 25 passes (run grt-2).
 set block [ord::get_db_block]
-set x0 1e9
-set y0 1e9
-set x1 0
-set y1 0
+set wide 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set box [$inst getBBox]
-    set x0 [expr {min($x0, [ord::dbu_to_microns [$box xMin]])}]
-    set y0 [expr {min($y0, [ord::dbu_to_microns [$box yMin]])}]
-    set x1 [expr {max($x1, [ord::dbu_to_microns [$box xMax]])}]
-    set y1 [expr {max($y1, [ord::dbu_to_microns [$box yMax]])}]
+    set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    set_global_routing_region_adjustment $region -layer M6 -adjustment 0.05
+    puts "ULCL global route: M6 adjustment 0.05 over [$inst getName] [format {%.1f %.1f %.1f %.1f} {*}$region]"
+    incr wide
   }
 }
-if {$x1 == 0} {
-  error "ULCL global route: no hold or template macro found"
+if {$wide != 6} {
+  error "ULCL global route: found $wide hold and template macros, not 6"
 }
-set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M6 -adjustment 0.05
-puts "ULCL global route: M6 adjustment 0.05 over [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1]"
 
 # Take the tree's double-spacing rule off the clock nets. With overflow left
 # after the last pass, the router drops that rule from one clock net at a time

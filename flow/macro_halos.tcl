@@ -13,11 +13,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]]
 }
 
-# Keep the middle of each channel of the hold and template block free of logic,
-# so that the pins' wires can leave northwards. A soft blockage stops global
-# placement there but lets legalization and repair use it, where a partial one
-# left 4,764 cells that detailed placement could not legalize. The 4 um next to
-# each macro stay open for tie cells and the flops that the pins feed.
+# Keep the middle of the template pair's shared channel free of logic, so that
+# the pins' wires can leave southwards. A soft blockage stops global placement
+# there but lets legalization and repair use it, where a partial one left 4,764
+# cells that detailed placement could not legalize. The 4 um next to each macro
+# stay open for tie cells and the flops that the pins feed.
 set wide_macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {

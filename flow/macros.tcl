@@ -55,7 +55,9 @@ if {[llength $trie_tables] != 8 || [llength $context_table] != 1 || [llength $pr
 
 # Trie row T0..T7 then CTX, flush with the top, pins west into a 12 um channel
 # Every second macro is mirrored so that level k's read data meets level k+1's address pins.
-set ingress_column 40.0
+# The west strip of 20 um carries the west pins' wires onto the macros' M6; the
+# ingress logic is placed freely (run place-5).
+set ingress_column 20.0
 set trie_channel 12.0
 set trie_width 20.33
 set trie_height 166.6
@@ -68,6 +70,7 @@ foreach name [concat $trie_tables $context_table] {
   set x [expr {$x + $trie_width}]
   incr index
 }
+set context_x1 [ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex $context_table 0]] getBBox] xMax]]
 
 # Prefix pairs along the bottom, MY and R0 facing a shared 10 um channel
 set prefix_width 16.72
@@ -80,21 +83,31 @@ foreach {left right} $prefix_banks {
   set x [expr {$x + 2 * $prefix_width + $prefix_channel + $prefix_back_gap}]
 }
 
-# Hold and template block in the south-east, H0 H1 B0 over H2 H3 B1, pins west
-# Each of these macros brings about 775 pins to its west edge, and the two inner
-# columns face the back of their neighbour. With 10 um channels global routing
-# overflowed by 16,000 tracks in and over the block (run grt-1), so the channels
-# are 26 um, about 1,150 vertical tracks at the platform's derating, which leaves
-# the south pin window 25 um.
+# Hold column H0..H3 on the east edge, R0, pins west; template pair B1 B0 above it
+# Each of these macros has about 520 signal pins on its west edge. In a block of
+# three columns by two rows (runs grt-1 to route-1) the inner columns' pins faced
+# the back of their western neighbour, so about 2,000 wires crossed the western
+# column, where M6 is the only horizontal layer above the macros: global routing
+# left 128 tracks of overflow there and detailed routing did not converge (run
+# route-1). Here every hold pin faces the open logic area in the west, where the
+# hold write data comes from and the rewrite logic that reads it sits, and only
+# the 553 output wires cross the column, on M6 over four macro heights. The
+# template pair stands at the north end of the column, B1 mirrored so that both
+# pin edges face a shared channel that opens south onto the rewrite logic. The
+# east strip of 8 um lets the east pins' M4 wires rise to M6 over the column.
 set wide_width 33.25
 set wide_height 46.8
-set wide_channel 26.0
-set upper_row [list [lindex $hold_banks 0] [lindex $hold_banks 1] [lindex $template_banks 0]]
-set lower_row [list [lindex $hold_banks 2] [lindex $hold_banks 3] [lindex $template_banks 1]]
-set block_x0 [expr {$core_x1 - 3 * ($wide_width + $wide_channel) + $wide_channel}]
-set upper_y [expr {$core_y0 + ceil(($wide_height + 2 * $halo) / $row_pitch) * $row_pitch}]
-for {set column 0} {$column < 3} {incr column} {
-  set x [expr {$block_x0 + $column * ($wide_width + $wide_channel)}]
-  place_on_grid [lindex $lower_row $column] $x $core_y0 R0
-  place_on_grid [lindex $upper_row $column] $x $upper_y R0
+set east_strip 8.0
+set template_channel 29.0
+set column_x [expr {$core_x1 - $east_strip - $wide_width}]
+set column_pitch [expr {ceil(($wide_height + 2 * $halo) / $row_pitch) * $row_pitch}]
+for {set index 0} {$index < 4} {incr index} {
+  place_on_grid [lindex $hold_banks $index] $column_x [expr {$core_y0 + $index * $column_pitch}] R0
 }
+set template_y [expr {$core_y1 - $wide_height}]
+place_on_grid [lindex $template_banks 0] $column_x $template_y R0
+set template_west_x [expr {$column_x - 2 * $halo - $template_channel - $wide_width}]
+if {$template_west_x < $context_x1 + 2 * $halo} {
+  error "ULCL macro: template bank at $template_west_x um would sit within two halos of the context table ending at $context_x1 um"
+}
+place_on_grid [lindex $template_banks 1] $template_west_x $template_y MY

@@ -13,9 +13,9 @@ source [file join [file dirname [info script]] pin_order.tcl]
 set edge_low [expr {$margin + 10.0}]
 set edge_high [expr {$die_y1 - $margin - 10.0}]
 
-# The south window lies between the last prefix pair and the hold block, as in macros.tcl.
-set window_x0 [expr {$margin + 40.0 + 4 * (2 * 16.72 + 10.0 + 5.4) + 4.0}]
-set window_x1 [expr {$die_x1 - $margin - 3 * 33.25 - 2 * 26.0 - 4.0}]
+# The south window lies between the last prefix pair and the hold column, as in macros.tcl.
+set window_x0 [expr {$margin + 20.0 + 4 * (2 * 16.72 + 10.0 + 5.4) + 4.0}]
+set window_x1 [expr {$die_x1 - $margin - 8.0 - 33.25 - 4.0}]
 puts "ULCL pins: west and east [format {%.1f-%.1f} $edge_low $edge_high] um, south window [format {%.1f-%.1f} $window_x0 $window_x1] um"
 
 # Spread each edge's pins evenly over its span, centred on the routing tracks (M4 and M5 have a 48 nm pitch)

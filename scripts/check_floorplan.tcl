@@ -123,10 +123,17 @@ foreach inst $prefix {
   incr index
 }
 set core_mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set east_strip [ord::microns_to_dbu 10.0]
 foreach inst $wide {
   set box [$inst getBBox]
-  report [expr {[$inst getOrient] eq "R0" && [$box xMin] > $core_mid_x && [$box yMax] < [[[lindex $trie 0] getBBox] yMin]}] \
-    "south-east block [$inst getName]: [$inst getOrient] (plan R0)"
+  if {[string match *hold* [$inst getName]]} {
+    report [expr {[$inst getOrient] eq "R0" && [$box xMin] > $core_mid_x && [$core xMax] - [$box xMax] <= $east_strip}] \
+      "hold column [$inst getName]: [$inst getOrient] (plan R0), east gap [format %.2f [microns [expr {[$core xMax] - [$box xMax]}]]] um"
+  } else {
+    set expected [expr {[string match *b1* [$inst getName]] ? "MY" : "R0"}]
+    report [expr {[$inst getOrient] eq $expected && [$box xMin] > $core_mid_x && [microns [$core yMax]] - [microns [$box yMax]] <= $top_gap}] \
+      "template pair [$inst getName]: [$inst getOrient] (plan $expected), top gap [format %.2f [expr {[microns [$core yMax]] - [microns [$box yMax]]}]] um"
+  }
 }
 
 # Keep-outs between macros and around them

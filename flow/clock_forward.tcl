@@ -57,24 +57,45 @@ proc ulcl_mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The single-fanout buffer chain that feeds the forwarding gate, nearest the gate first
+# Repair may put a long-wire buffer between the gate and the tree's delay buffers
+# (route-2: max_length27706 drove the gate, and no padding was removed).
+proc ulcl_forward_chain {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
 # Remove padding while the port stays late
 set removed 0
 while {1} {
   set target [ulcl_mean_arrival $ctl_pins]
   set port_arrival [get_property [get_pins $port_pin] arrival_max_rise]
-  set clock_input [$forward_gate findITerm CLK]
-  set input_net [$clock_input getNet]
-  set driver NULL
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+  set buffer NULL
+  foreach inst [ulcl_forward_chain $forward_gate] {
+    if {[string match delaybuf* [$inst getName]]} {
+      set buffer $inst
+      break
     }
   }
-  if {$driver eq "NULL" || [llength [$input_net getITerms]] != 2} {
-    break
-  }
-  set buffer [$driver getInst]
-  if {![string match delaybuf* [$buffer getName]]} {
+  if {$buffer eq "NULL"} {
     break
   }
   set buffer_delay [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - \
@@ -83,10 +104,19 @@ while {1} {
     break
   }
   set upstream [[$buffer findITerm A] getNet]
-  $clock_input disconnect
+  set downstream [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$downstream getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
   odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $input_net
-  $clock_input connect $upstream
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbNet_destroy $downstream
   estimate_parasitics -placement
   incr removed
 }

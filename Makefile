@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: eco idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
@@ -111,8 +111,12 @@ picture-final: final
 	ULCL_PICTURE_ODB=$(FINAL) ULCL_PICTURE_DUMP=$(WORK_HOME)/layout_dump_final.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/layout_dump_final.txt $(WORK_HOME)/ulcl_routed.png
-	$(PYTHON_EXE) scripts/congestion_picture.py $(WORK_HOME)/layout_dump_final.txt \
-		$(WORK_HOME)/reports/asap7/ulcl/base/congestion.rpt $(WORK_HOME)/ulcl_congestion.png
+	report=$(WORK_HOME)/reports/asap7/ulcl/base/congestion.rpt; \
+	if [ ! -s $$report ]; then \
+		report=$$(ls -v $(WORK_HOME)/reports/asap7/ulcl/base/congestion-*.rpt | tail -1); \
+		echo "congestion picture: no overflow after the last pass, drawn from $$report"; \
+	fi; \
+	$(PYTHON_EXE) scripts/congestion_picture.py $(WORK_HOME)/layout_dump_final.txt $$report $(WORK_HOME)/ulcl_congestion.png
 
 cts:
 	$(ORFS) cts
@@ -124,8 +128,19 @@ grt:
 final:
 	$(ORFS) finish
 
+# Hold ECO on the routed database: a variant of its own, whose 6_1_fill.odb
+# the flow's final report and GDS steps then take
+ECO_VARIANT := eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(ECO_VARIANT)
+
+eco: final
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ULCL_ECO_BASE=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
 signoff-run: final
-	signoff run signoff/ulcl.toml -j $(NUM_CORES) --out $(WORK_HOME)/signoff
+	signoff run signoff/ulcl.toml -D work=$(BUILD) -j $(NUM_CORES) --record --out $(WORK_HOME)/signoff
 
 scan-shift-final: final
 	SCAN_SHIFT_OUT=$(WORK_HOME)/scan_shift_final scripts/scan_shift.sh $(FINAL)

@@ -566,16 +566,14 @@ Routing
 =======
 
 Global routing derates every signal layer by 15% for pin access, and M6 by
-only 5% over the hold and template block, where no pin needs the room. The
-average use of the routing resources is 22%, but the hold block is the hot
-spot. Each of its macros has about 775 pins on its west edge, and the wires of
-the inner columns cross the western column on M6, the only horizontal layer
-above the macros. Global routing therefore runs up to 30 passes to clear the
-overflow there, and what is left, 128 tracks in run route-1, goes
-on to detailed routing, which works on the real tracks. The count is recorded
-for each run. In route-1 detailed routing still had 451 violations after 10
-iterations, so this block needs a floorplan with fewer wires across the
-western column before the design can be routed.
+only 5% over each hold and template macro, where no pin needs the room and
+the output wires cross the hold column. With the hold column the global
+route ends with no overflow after 11 extra passes in about 3.5 minutes, and
+uses 15% of the routing resources (runs route-2 and route-3). The earlier
+block of three columns by two rows left 128 tracks of overflow after 30
+passes and 49 minutes, and its detailed routing did not converge (route-1).
+Overflow left after the last pass would still go on to detailed routing and
+be recorded, rather than stop the flow.
 
 The clock nets route without the tree's double-spacing rule. Otherwise the
 router's congestion recovery takes the rule off one clock net at a time and

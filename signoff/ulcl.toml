@@ -7,11 +7,13 @@ patience = 3
 # The flow's work folder, which another run can give with -D work=FOLDER
 [vars]
 work = "build/ulcl"
+# The flow variant of the final database: base, or eco after the hold ECO (make eco)
+variant = "base"
 
 [files]
 synth = "$work/results/asap7/ulcl/base/1_2_yosys.v"
-odb = "$work/results/asap7/ulcl/base/6_final.odb"
-gds = "$work/results/asap7/ulcl/base/6_final.gds"
+odb = "$work/results/asap7/ulcl/$variant/6_final.odb"
+gds = "$work/results/asap7/ulcl/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -186,3 +186,23 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 451 (not converged)
      - 14,234 logic cells and 51,055 macros
      - `route-1 <route-1.rst>`_
+   * - route-2
+     - 04837c7 (RTL), 5008d5c (flow)
+     - global route; detailed routing started as a check and stopped
+     - -85.6 (one corner, after the tree)
+     - -4.89
+     - -200.9 (FF, one corner, AXI4-Lite outputs)
+     - 0
+     - n/a
+     - as route-3
+     - `route-2 <route-2.rst>`_
+   * - route-3
+     - 04837c7 (RTL), 5b5f638 (flow)
+     - GDS and whole sign-off
+     - -212.2 (sign-off, SS, extracted)
+     - -45.0
+     - -79.7 (sign-off, FF, extracted)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - 14,060 logic cells and 51,055 macros
+     - `route-3 <route-3.rst>`_

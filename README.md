@@ -9,41 +9,45 @@ with the outer header of that branch, its lengths and IPv4 checksum filled
 in. It is one flat block, `ulcl`, on the ASAP7 PDK at a 1.0 GHz core clock,
 with 23 SRAM macros and an AXI4-Lite control port at 500 MHz.
 
-![Placed design, each unit in its own colour](doc/ulcl_placed.png)
+![Routed design, each unit in its own colour](runs/route-3-routed.png)
 
-The picture is the placed design of run place-7 (commit e31aec5), drawn by
-`make picture`, macros outlined: the trie row along the north edge with the
-context table at its east end, the prefix banks in the south-west, the hold
-and template macros in the south-east. Cells are coloured by unit: ingress
-blue, extract orange, trie levels green, source match cyan, result store
-purple, egress red, rewrite pink, table port olive, control registers grey,
-repair and clock buffers light grey.
+The picture is the routed design of run route-3 (commit 5b5f638), drawn by
+`make picture-final`, macros outlined: the trie row along the north edge
+with the context table at its east end, the prefix banks in the south-west,
+the four hold macros in one column on the east edge and the template pair
+in the north-east corner. Cells are coloured by unit: ingress blue, extract
+orange, trie levels green, source match cyan, result store purple, egress
+red, rewrite pink, table port olive, control registers grey, repair, clock
+and fill cells light grey. The congestion picture of the same run is
+runs/route-3-congestion.png.
 
 ## Targets
 
 The targets are the specification's (the customer's requirements and the
-ULCL slice design specification). Nothing is signed off. The first full pass,
-run route-1, reached detailed routing but did not converge there, so there is
-no routed database, GDS or whole sign-off run yet, and the figures below come
-from the clock tree database of that run unless another run is named.
+ULCL slice design specification). Nothing is signed off. Run route-3 is the
+first to reach a routed database, GDS and a whole sign-off run in both
+modes; its sign-off summary is runs/reports/route-3-signoff.txt and its
+record runs/route-3.rst.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Header interval, workload | at most 2.0 cycles | 2.00 | signoff bench in CI, f9c1447 | met |
-| Beat 0 in to last beat out | at most 19 cycles | 18 | signoff bench in CI, f9c1447 | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -75.5 ps after the tree, one corner, estimated parasitics | route-1, 37dc213 | missed |
-| Hold at FF, 10 ps | slack not negative | -47.7 ps after the tree, one corner, estimated parasitics | route-1, 37dc213 | missed |
-| Cells | about 48,000 (estimate) | 86,040 synthesized | route-1, RTL of 35eb53c | over the estimate, see below |
-| Outline | 3:2 at 53% | core 424.008 x 282.690 um, 53.0% at scan size | frozen, 35eb53c | met |
-| SLVT share | at most 32% of cells | 3.00% | route-1, 37dc213 | met after the tree |
-| Hold buffers | under 10% of cell area | 4.49% (8,763 cells) | route-1, 37dc213 | met after the tree |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | floorplan check, every CI run | met in the settings |
-| Core skew | 80 ps with macro latency | about 130 ps at SS, estimated parasitics | cts-3d, 35eb53c | missed |
-| Insertion delay | 350 ps core, 420 ps control | about 516 ps core mean at SS | cts-3d, 35eb53c | missed |
-| Idle power | at most 15% of full load | 15.6% (13.9 of 89.1 mW, TT, estimated parasitics) | cts-3a, 35eb53c | missed |
-| Static IR drop | at most 3% per rail | not measured | no routed design | open |
+| Header interval, workload | at most 2.0 cycles | 2.00 | signoff bench, route-3, 5b5f638 | met |
+| Beat 0 in to last beat out | at most 19 cycles | 18 | signoff bench, route-3, 5b5f638 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -212.2 ps (table port read path), output setup -59.0 ps | signoff, route-3, 5b5f638 | missed |
+| Hold, 10 ps | slack not negative | -79.7 ps at FF, -51.4 ps at SS, on scan hops | signoff, route-3, 5b5f638 | missed |
+| Cells | about 48,000 (estimate) | 86,119 synthesized | signoff size, route-3, RTL of 04837c7 | over the estimate, see below |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, 53.0% at scan size | frozen at 35eb53c, used by route-3 | met |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off drc and lvs pass | route-3, 5b5f638 | met |
+| SLVT share | at most 32% of cells | 2.81% | design-figures, route-3, 5b5f638 | met |
+| Hold buffers | under 10% of cell area | 3.91% (7,546 cells) | design-figures, route-3, 5b5f638 | met |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | floorplan check, every CI run | met |
+| Core skew | 80 ps with macro latency | 146.1 ps at SS (SRAM pins 47.4 ps), estimated parasitics | clock-report, route-3, 5b5f638 | missed |
+| Insertion delay | 350 ps core, 420 ps control | 668.5 ps core, 653.6 ps control at SS, estimated parasitics | clock-report, route-3, 5b5f638 | missed |
+| Idle power | at most 15% of full load | 15.10% (13.022 of 86.211 mW, TT, extracted parasitics) | idle-power, route-3, 5b5f638 | missed |
+| Static IR drop | at most 3% per rail | 5.62% VDD, 5.53% VSS | signoff ir, route-3, 5b5f638 | missed |
+| Slew | 0.32 ns | 264 pins over at SS, worst 0.714 ns | signoff electrical, route-3, 5b5f638 | missed |
 
-The synthesized design is 86,040 cells at `SHIFT_REACH` 64, and no reach in
+The synthesized design is 86,119 cells at `SHIFT_REACH` 64, and no reach in
 the accepted range of 48 to 96 comes near the 48,000 estimate (84,221 at 48,
 86,206 at 96, runs synth-48 and synth-96). The storage (result store, output
 queue, template attribute copy, table staging) dominates, and ASAP7 has no
@@ -53,10 +57,12 @@ figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit 35eb53c. From then on, an RTL change needs a
+The RTL was frozen at commit 35eb53c. From then on, an RTL change needs a
 reason from a report, a review finding or a failing test. The frozen netlist
 gives this outline at 3:2 and 53% starting utilization, counting the macros
-and every flip-flop at its scan size, and the outline is fixed.
+and every flip-flop at its scan size, and the outline is fixed: the flow
+takes it from `ULCL_FROZEN_CORE` in flow/config.mk and prints the outline
+that the current netlist would give beside it.
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
@@ -65,19 +71,23 @@ and every flip-flop at its scan size, and the outline is fixed.
 
 The macros take 51,055.2 um2 and the standard cells 12,475.0 um2 at scan
 size, so the core is (51,055.2 + 12,475.0) / 0.53 = 119,868.4 um2 before it
-is snapped to sites and rows. The floorplan step of every run prints these
-figures.
+is snapped to sites and rows.
 
-The reports so far call for these RTL changes after the freeze, each with
-its report as the reason:
+Changes after the freeze, each with its reason:
 
-- Store only bits 6 to 2 of the result store's `l_old`. Bits 1 and 0 are
-  always 0, synthesis keeps them as 128 flops, and the sign-off `rtl` check
-  fails on them (route-1).
-- Register `hdr_out_ready` before its fan-out into the rewrite lane selects,
-  the worst setup path at SS (route-1).
+- Commit 04837c7 stores only bits 6 to 2 of the result store's `l_old` and
+  of the output queue's displacement, both whole numbers of 4-byte words.
+  Synthesis had dropped the constant low bits and renumbered the registers,
+  and the sign-off `rtl` check paired them with the wrong RTL bits (38
+  outputs and 242 registers differed on route-1's clock tree database). The
+  check passes on route-3.
+
+Still called for by the reports:
+
+- Register `hdr_out_ready` before its fan-out into the rewrite lane selects
+  (setup, route-1 and route-2).
 - Gate the clocks of the wide ingress and source match registers while they
-  idle, to bring idle power under 15% (cts-3a).
+  idle, to bring idle power under 15% (route-3: 15.10%).
 
 ## Closed and open
 
@@ -87,20 +97,26 @@ model with 100% line and branch coverage, the constraints for `func` and
 `shift`, and the flow from synthesis through the floorplan, pins, power grid,
 scan stitching by placement into sixteen chains, the clock tree with the
 control clock balanced as a gate of `core_clk` and `ctl_clk_out` forwarded by
-hand, and global routing with its overflow recorded.
+hand, global and detailed routing without overflow or violations, fill and
+GDS. On route-3 the sign-off checks gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, antenna, power, drc, lvs,
+corners and parasitics pass, and so do the scan shift simulation through all
+sixteen chains, the hold buffer and SLVT figures and the four-state reset
+check.
 
 Open, with their figures in signoff/pending and runs/:
 
-- Detailed routing of the hold and template block does not converge in
-  time (route-1 stopped at 451 violations after 10 iterations), so there is
-  no GDS, fill or whole sign-off run yet. The global route leaves 128 tracks
-  of overflow over the western hold macros for detailed routing.
-- Setup (-75.5 ps at SS) and hold (-47.7 ps at FF) after the tree, both from
-  about 130 ps of spread between the gated groups and the ungated trunk.
-  The designed `core_clk` trunk of the specification is not built, and the
-  stock tree gives the skew and insertion misses.
-- The sign-off `rtl` check fails on the redundant `l_old` bits (above).
-- Idle power is 15.6% of full load, just over the target.
+- Hold (-79.7 ps at FF on scan hops): the flow's hold repair after the tree
+  gives up on a miss that exists only with both corners in one session. The
+  ECO stage `make eco` repairs hold on the routed database at the fast
+  corner (see below).
+- Setup (-212.2 ps at SS on the table port's read path) and slew (264 pins
+  at SS): the flow skips repair on global-route parasitics, which took two
+  hours with the old floorplan and would now take minutes.
+- Static IR drop of 5.6% at the hold column's west side.
+- Clock skew and insertion delay: the designed `core_clk` trunk of the
+  specification is not built, and the stock tree misses both targets.
+- Idle power 15.10% of full load, just over the target.
 - Mutants 17 and 28 (clock gates held open) and 94 (bit 27 of a 32-bit
   counter) survive the bench. The first two change only power, and the third
   needs 2^27 headers.
@@ -128,11 +144,22 @@ project's own checks on the final database: the scan shift simulation
 (`design-figures`), the clock tree report (`clock-report`), idle power
 against full load (`idle-power`), the four-state reset check (`fourstate`)
 and the routed and congestion pictures (`picture-final`). Every step runs
-even when an earlier one fails, and the target fails if any of them did.
-Synthesis to the clock tree takes about 30 minutes and global routing 45
-(route-1); detailed routing took over 90 minutes without converging. Other
-targets: `make place-timing`, `make place-report`, `make picture`, `make
-cts`, `make grt`.
+even when an earlier one fails, and the target fails if any of them did. The
+sign-off run is recorded (`--record`, runs/signoff.csv). On 12 to 14 threads
+(route-2 and route-3) synthesis to placement takes about 20 minutes (global
+placement 11), the clock tree with its repair about 20, global routing 4,
+detailed routing 46 with a peak of 40 GB, the final report and GDS about 11,
+and the whole sign-off run 34 minutes on 8 jobs. Other targets: `make
+place-timing`, `make place-report`, `make picture`, `make cts`, `make grt`.
+
+    make eco NUM_CORES=14
+
+is the hold ECO on the routed database (flow/eco_hold.tcl): it reads
+6_final.odb with the fast corner's Liberty and the final report's
+parasitics, repairs hold with the flow's 10 ps margin, legalizes, reroutes
+the nets whose pins were added or moved, fills, and writes the flow variant
+`eco`, whose final report and GDS the flow then makes. `signoff run
+signoff/ulcl.toml -D variant=eco` signs off that variant.
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.

@@ -13,8 +13,11 @@ REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 CTS       := $(RESULTS)/4_cts.odb
 GRT       := $(RESULTS)/5_1_grt.odb
-FINAL     := $(RESULTS)/6_final.odb
-GDS       := $(RESULTS)/6_final.gds
+# The final database of record is the hold ECO's variant (make eco); VARIANT=base
+# takes the flow's own final database instead.
+VARIANT   ?= eco
+FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
+GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds
 
 # The platform sets its own list, so the scan-less DFFHQx4 is barred here on make's command line.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -26,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: eco idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: eco final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
@@ -36,7 +39,7 @@ ci:
 # project's own checks on the final database. Every step runs, so that one failure
 # does not hide the others, and the target fails if any of them failed.
 signoff:
-	$(MAKE) -k CLOCK_ODB=$(FINAL) final signoff-run scan-shift-final design-figures clock-report idle-power fourstate picture-final
+	$(MAKE) -k CLOCK_ODB=$(FINAL) final-db signoff-run scan-shift-final design-figures clock-report idle-power fourstate picture-final
 
 # The bench with its mutants, in a folder of its own
 bench:
@@ -107,7 +110,7 @@ $(PLACED):
 	$(ORFS) $(PLACED)
 
 # Pictures of the routed design and of the last global route's congestion
-picture-final: final
+picture-final: final-db
 	ULCL_PICTURE_ODB=$(FINAL) ULCL_PICTURE_DUMP=$(WORK_HOME)/layout_dump_final.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/layout_dump_final.txt $(WORK_HOME)/ulcl_routed.png
@@ -134,15 +137,24 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(ECO_VARIANT)
 
 eco: final
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ULCL_ECO_BASE=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@if [ -s $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(RESULTS)/6_final.odb ] \
+		&& [ $(ECO_RESULTS)/6_final.gds -nt flow/eco_hold.tcl ]; then \
+		echo "eco: $(ECO_RESULTS)/6_final.gds is newer than the base database and the script"; \
+	else \
+		rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds && \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ULCL_ECO_BASE=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+		test -s $(ECO_RESULTS)/6_1_fill.odb && \
+		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+		test -s $(ECO_RESULTS)/6_final.gds; \
+	fi
 
-signoff-run: final
-	signoff run signoff/ulcl.toml -D work=$(BUILD) -j $(NUM_CORES) --record --out $(WORK_HOME)/signoff
+# The final database of the chosen variant
+final-db: $(if $(filter eco,$(VARIANT)),eco,final)
 
-scan-shift-final: final
+signoff-run: final-db
+	signoff run signoff/ulcl.toml -D work=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) --record --out $(WORK_HOME)/signoff
+
+scan-shift-final: final-db
 	SCAN_SHIFT_OUT=$(WORK_HOME)/scan_shift_final scripts/scan_shift.sh $(FINAL)
 
 CLOCK_ODB   ?= $(CTS)
@@ -158,20 +170,20 @@ check-clock-cases:
 	CLOCK_OUT=$(WORK_HOME)/clock_report_case CLOCK_CORNERS=SS CLOCK_CASE=tests/cases/clock_late_sram.tcl \
 		scripts/expect_failure.sh "FAIL    core_clk.sram_skew" scripts/clock_report.sh $(CLOCK_ODB)
 
-FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_SPEF := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.spef
 
 # Idle power against the workload, from simulations of the final netlist
-idle-power: final
+idle-power: final-db
 	IDLE_POWER_OUT=$(WORK_HOME)/idle_power scripts/idle_power.sh $(FINAL) --spef $(FINAL_SPEF)
 
 # The idle power check must reject root clock gates forced open
-check-idle-power-cases: final
+check-idle-power-cases: final-db
 	IDLE_POWER_OUT=$(WORK_HOME)/idle_power_case scripts/expect_failure.sh "idle_power: FAIL, ratio" \
 		scripts/idle_power.sh $(FINAL) --spef $(FINAL_SPEF) --case tests/cases/idle_gates_forced_open.tcl
 
 FIGURES = $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/design_figures.tcl
 
-design-figures: final
+design-figures: final-db
 	FIGURES_ODB=$(FINAL) FIGURES_REPORT=$(WORK_HOME)/design_figures.txt $(FIGURES)
 
 # The figures check must reject an SLVT-heavy design and too many hold buffers

@@ -60,7 +60,54 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
-# Reroute every net with a new, lost or moved pin
+# Reroute every net with a new, lost or moved pin, and every net of a cell
+# beside a new or moved cell. In run route-3 the ECO's detailed route stopped
+# with DRT-1231 on u_ingress.beat0[103]/D, a pin of an untouched net whose
+# access a neighbouring new cell had taken, after rerouting only the nets with
+# changed pins.
+set touched {}
+foreach inst [$block getInsts] {
+  if {![info exists place([$inst getName])] || $place([$inst getName]) ne [$inst getLocation]} {
+    lappend touched $inst
+  }
+}
+# Cells whose outline lies within a margin of a touched cell, found through a
+# grid of 10 um bins
+set margin [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 10.0]
+array set bins {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $margin) / $bin}]} {$bx <= ([$box xMax] + $margin) / $bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $margin) / $bin}]} {$by <= ([$box yMax] + $margin) / $bin} {incr by} {
+      lappend bins($bx,$by) $box
+    }
+  }
+}
+array set neighbour {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set found 0
+  for {set bx [expr {[$box xMin] / $bin}]} {!$found && $bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {!$found && $by <= [$box yMax] / $bin} {incr by} {
+      if {![info exists bins($bx,$by)]} {
+        continue
+      }
+      foreach other $bins($bx,$by) {
+        if {[$box xMax] + $margin >= [$other xMin] && [$box xMin] - $margin <= [$other xMax]
+            && [$box yMax] + $margin >= [$other yMin] && [$box yMin] - $margin <= [$other yMax]} {
+          set neighbour([$inst getName]) 1
+          set found 1
+          break
+        }
+      }
+    }
+  }
+}
+puts "ULCL ECO: [llength $touched] new or moved cells, [array size neighbour] cells beside them or among them"
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -68,15 +115,16 @@ foreach net [$block getNets] {
     continue
   }
   set list {}
-  set moved 0
+  set reroute 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend list "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {![info exists place([$inst getName])] || $place([$inst getName]) ne [$inst getLocation]} {
-      set moved 1
+    if {[info exists neighbour([$inst getName])] || ![info exists place([$inst getName])]
+        || $place([$inst getName]) ne [$inst getLocation]} {
+      set reroute 1
     }
   }
-  if {$moved || ![info exists pins($name)] || $pins($name) ne [lsort $list]} {
+  if {$reroute || ![info exists pins($name)] || $pins($name) ne [lsort $list]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -86,8 +134,7 @@ foreach net [$block getNets] {
 }
 puts "ULCL ECO: $changed nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
 }

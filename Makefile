@@ -13,9 +13,10 @@ REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 CTS       := $(RESULTS)/4_cts.odb
 GRT       := $(RESULTS)/5_1_grt.odb
-# The final database of record is the hold ECO's variant (make eco); VARIANT=base
-# takes the flow's own final database instead.
-VARIANT   ?= eco
+# The final database of record is the flow's own (base). VARIANT=eco takes the
+# hold ECO's variant (make eco), whose detailed route has not yet completed
+# (run route-3: DRT-1231 twice).
+VARIANT   ?= base
 FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
 GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds
 

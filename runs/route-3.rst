@@ -129,11 +129,54 @@ Own checks
    * - picture-final
      - pass, the two pictures above
 
+Hold ECO
+========
+
+The ECO stage (`make eco`, flow/eco_hold.tcl) ran on route-3's final
+database four times, on 6 to 14 threads. The first attempt stopped on a
+deprecated option of detailed_route, and the second was stopped in
+detailed routing to free memory for the sign-off run (the router held 36 GB
+beside it). In a fast-corner session with the final report's
+parasitics, hold repair cleared every miss::
+
+  ULCL ECO: before, worst hold -79.7 ps, worst setup 70.2 ps
+  [INFO RSZ-0046] Found 2439 endpoints with hold violations.
+      final |       0 |      75 |            0 |    +0.3% |   0.559 |   0.000 | u_rewrite.queue_beat0[0][1188]$_DFFE_PP_/SI
+
+The area grew by 0.3%, and detailed placement moved 5,489 cells to make room.
+Detailed routing then stopped both times on a pin that had lost its access
+point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets rerouted
+     - Detailed route
+     - Stop
+   * - 8,482, those with new, lost or moved pins (commit 4510a3e with the
+       option removed)
+     - 8,045 violations after iteration 0, 447 after iteration 1
+     - ``[ERROR DRT-1231] Pin u_ingress.beat0\[103\]$_DFFE_PP_/D does not
+       have access point``, a net that was not rerouted
+   * - 40,353, also those of every cell within 1 um of a new or moved cell
+       (commit e225317)
+     - 42,104 after iteration 0, 2,945 after iteration 1
+     - ``[ERROR DRT-1231] Pin u_result_store.meta\[51\]\[15\]$_DFFE_PP_/SE
+       does not have access point``
+
+The second stop is on a pin whose net was rerouted, so destroying more wires
+does not cure it: the cells that detailed placement moved leave some pins
+without an access point that the router accepts. The next attempt should
+keep the placement of existing cells (place the hold buffers in free sites
+only, or legalize with a small displacement limit) and then reroute. Until
+it completes, `make signoff` signs off the flow's own final database, and
+the hold misses stand.
+
 Next
 ====
 
-The hold misses are fixed by the ECO stage (make eco, flow/eco_hold.tcl) on
-the routed database. Setup and slew need repair on the routed or
-global-route parasitics, which the flow can afford again, and the table port
-read path may also be restructured. The drop calls for a denser grid at the
-hold column's west side.
+Setup and slew need repair on the routed or global-route parasitics, which
+the flow can afford again now that global routing takes minutes, and the
+table port read path may also be restructured. The hold ECO needs a
+legalization that keeps existing cells in place. The drop calls for a denser
+grid at the hold column's west side.

@@ -108,8 +108,8 @@ Open, with their figures in signoff/pending and runs/:
 
 - Hold (-79.7 ps at FF on scan hops): the flow's hold repair after the tree
   gives up on a miss that exists only with both corners in one session. The
-  ECO stage `make eco` repairs hold on the routed database at the fast
-  corner (see below).
+  ECO stage `make eco` cleared every hold miss at the fast corner on route-3,
+  but its detailed route stopped with DRT-1231 (see below).
 - Setup (-212.2 ps at SS on the table port's read path) and slew (264 pins
   at SS): the flow skips repair on global-route parasitics, which took two
   hours with the old floorplan and would now take minutes.
@@ -144,22 +144,27 @@ project's own checks on the final database: the scan shift simulation
 (`design-figures`), the clock tree report (`clock-report`), idle power
 against full load (`idle-power`), the four-state reset check (`fourstate`)
 and the routed and congestion pictures (`picture-final`). Every step runs
-even when an earlier one fails, and the target fails if any of them did. The
-sign-off run is recorded (`--record`, runs/signoff.csv). On 12 to 14 threads
-(route-2 and route-3) synthesis to placement takes about 20 minutes (global
-placement 11), the clock tree with its repair about 20, global routing 4,
-detailed routing 46 with a peak of 40 GB, the final report and GDS about 11,
-and the whole sign-off run 34 minutes on 8 jobs. Other targets: `make
-place-timing`, `make place-report`, `make picture`, `make cts`, `make grt`.
+even when an earlier one fails, and the target fails if any of them did.
+The sign-off run is recorded (`--record`, runs/signoff.csv). On 12 to 14
+threads (route-2 and route-3) synthesis to placement takes about 20 minutes
+(global placement 11), the clock tree with its repair about 20, global
+routing 4, detailed routing 46 with a peak of 40 GB, the final report and
+GDS about 11, and the whole sign-off run 34 minutes on 8 jobs. Other
+targets: `make place-timing`, `make place-report`, `make picture`, `make
+cts`, `make grt`.
 
     make eco NUM_CORES=14
 
-is the hold ECO on the routed database (flow/eco_hold.tcl): it reads
+is the hold ECO on the routed database (flow/eco_hold.tcl). It reads
 6_final.odb with the fast corner's Liberty and the final report's
 parasitics, repairs hold with the flow's 10 ps margin, legalizes, reroutes
-the nets whose pins were added or moved, fills, and writes the flow variant
-`eco`, whose final report and GDS the flow then makes. `signoff run
-signoff/ulcl.toml -D variant=eco` signs off that variant.
+the nets whose pins were added or moved and those of every cell within 1 um
+of a new or moved cell, fills, and writes the flow variant `eco`, whose
+final report and GDS the flow then makes; `make signoff VARIANT=eco` signs
+that variant off. It does not yet complete: on route-3 its hold repair
+cleared every miss at the fast corner, but its detailed route stopped twice
+with DRT-1231 (a pin without an access point), so `make signoff` uses the
+flow's own final database.
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.

@@ -45,7 +45,7 @@ record runs/route-3.rst.
 | Insertion delay | 350 ps core, 420 ps control | 668.5 ps core, 653.6 ps control at SS, estimated parasitics | clock-report, route-3, 5b5f638 | missed |
 | Idle power | at most 15% of full load | 15.10% (13.022 of 86.211 mW, TT, extracted parasitics) | idle-power, route-3, 5b5f638 | missed |
 | Static IR drop | at most 3% per rail | 5.62% VDD, 5.53% VSS | signoff ir, route-3, 5b5f638 | missed |
-| Slew | 0.32 ns | 264 pins over at SS, worst 0.714 ns | signoff electrical, route-3, 5b5f638 | missed |
+| Slew | at most 0.32 ns (the Liberty limit) | 264 pins over at SS, worst 0.714 ns | signoff electrical, route-3, 5b5f638 | missed |
 
 The synthesized design is 86,119 cells at `SHIFT_REACH` 64, and no reach in
 the accepted range of 48 to 96 comes near the 48,000 estimate (84,221 at 48,
@@ -127,8 +127,8 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 23 minutes from an empty build folder on 4 cores (commit
-f9c1447). It runs `signoff run signoff/ulcl.toml --only
+It takes about 25 minutes (1,479 s) from an empty build folder on 4 cores (commit
+e225317). It runs `signoff run signoff/ulcl.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its bad
 input, the flow through global placement, the floorplan and scan check and
 its bad inputs, the scan shift simulation through all sixteen chains and its
@@ -185,7 +185,7 @@ repository (for example under /var/cache) and starts empty on a new machine.
 | rtl/ | SystemVerilog, one module per file; `ulcl` is the top |
 | models/ | behavioural models of the three SRAM macros and the clock gate |
 | tb/ | testbench, reference model, four-state and scan shift benches |
-| flow/ | ORFS settings, SDC for both modes, floorplan, pin, region, grid and scan hooks |
+| flow/ | ORFS settings, SDC for both modes, floorplan, pin, grid, scan, clock and routing hooks, the hold ECO |
 | scripts/ | the project's own checks and reports |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |

@@ -58,7 +58,23 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Legalize only the new cells: every cell placed before the repair is locked
+# while detailed placement runs. In route-3, legalizing with all cells free
+# moved 5,489 of them, and detailed routing then stopped with DRT-1231 on
+# pins that had lost their access point.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[info exists place([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+puts "ULCL ECO: [llength $fixed] cells held in place while the new ones were legalized"
 
 # Reroute every net with a new, lost or moved pin, and every net of a cell
 # beside a new or moved cell. In run route-3 the ECO's detailed route stopped

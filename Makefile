@@ -14,8 +14,8 @@ FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 CTS       := $(RESULTS)/4_cts.odb
 GRT       := $(RESULTS)/5_1_grt.odb
 # The final database of record is the flow's own (base). VARIANT=eco takes the
-# hold ECO's variant (make eco), whose detailed route has not yet completed
-# (run route-3: DRT-1231 twice).
+# hold ECO's variant (make eco), which so far has had only the slack and
+# electrical checks of the sign-off (run route-3).
 VARIANT   ?= base
 FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
 GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds

@@ -133,50 +133,85 @@ Hold ECO
 ========
 
 The ECO stage (`make eco`, flow/eco_hold.tcl) ran on route-3's final
-database four times, on 6 to 14 threads. The first attempt stopped on a
-deprecated option of detailed_route, and the second was stopped in
-detailed routing to free memory for the sign-off run (the router held 36 GB
-beside it). In a fast-corner session with the final report's
-parasitics, hold repair cleared every miss::
+database six times, on 6 to 14 threads. The first attempt stopped on a
+deprecated option of detailed_route, the second was stopped in detailed
+routing to free memory for the sign-off run (the router held 36 GB beside
+it), and the fifth stopped on a placement status that OpenDB does not take.
+In a fast-corner session with the final report's parasitics, hold repair
+cleared every miss::
 
   ULCL ECO: before, worst hold -79.7 ps, worst setup 70.2 ps
   [INFO RSZ-0046] Found 2439 endpoints with hold violations.
       final |       0 |      75 |            0 |    +0.3% |   0.559 |   0.000 | u_rewrite.queue_beat0[0][1188]$_DFFE_PP_/SI
 
-The area grew by 0.3%, and detailed placement moved 5,489 cells to make room.
-Detailed routing then stopped both times on a pin that had lost its access
-point:
+The area grew by 0.3%. The attempts differ in how the new cells were
+legalized and which nets were rerouted:
 
 .. list-table::
    :header-rows: 1
 
-   * - Nets rerouted
+   * - Legalization, nets rerouted
      - Detailed route
-     - Stop
-   * - 8,482, those with new, lost or moved pins (commit 4510a3e with the
-       option removed)
+     - Result
+   * - every cell free (5,489 moved); 8,482 nets with new, lost or moved
+       pins (commit 4510a3e with the option removed)
      - 8,045 violations after iteration 0, 447 after iteration 1
-     - ``[ERROR DRT-1231] Pin u_ingress.beat0\[103\]$_DFFE_PP_/D does not
-       have access point``, a net that was not rerouted
-   * - 40,353, also those of every cell within 1 um of a new or moved cell
-       (commit e225317)
+     - stopped: ``[ERROR DRT-1231] Pin u_ingress.beat0\[103\]$_DFFE_PP_/D
+       does not have access point``, a net that was not rerouted
+   * - every cell free (5,489 moved); 40,353 nets, also those of every cell
+       within 1 um of a new or moved cell (commit e225317)
      - 42,104 after iteration 0, 2,945 after iteration 1
-     - ``[ERROR DRT-1231] Pin u_result_store.meta\[51\]\[15\]$_DFFE_PP_/SE
-       does not have access point``
+     - stopped: ``[ERROR DRT-1231] Pin
+       u_result_store.meta\[51\]\[15\]$_DFFE_PP_/SE does not have access
+       point``, a net that was rerouted
+   * - placed cells locked, only the 3,018 new cells legalized; 39,973 nets
+       (commit 773d998)
+     - 41,263, 2,891, 2 and 0 violations in four iterations
+     - routed; final report and GDS of the variant ``eco``
 
-The second stop is on a pin whose net was rerouted, so destroying more wires
-does not cure it: the cells that detailed placement moved leave some pins
-without an access point that the router accepts. The next attempt should
-keep the placement of existing cells (place the hold buffers in free sites
-only, or legalize with a small displacement limit) and then reroute. Until
-it completes, `make signoff` signs off the flow's own final database, and
-the hold misses stand.
+The second stop showed that the moves of detailed placement, not the kept
+wires, left pins without an access point, so the last attempt keeps every
+placed cell where it is. Its "after" line reads hold on global-route
+estimates and is not a figure of record.
+
+Only the slack and electrical checks of the sign-off have run on the ECO's
+variant (`signoff run ... -D variant=eco --only slack,electrical`, 276 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (route-3)
+     - ECO variant
+   * - hold, func, FF
+     - -79.7 ps, 1,552 endpoints
+     - -6.9 ps, 1 endpoint (a scan hop into ``u_extract.inner_v6_s4``)
+   * - hold, func, SS and TT
+     - -51.4 ps (222), -71.5 ps (703)
+     - met
+   * - hold, shift, FF and TT
+     - -79.7 ps (1,552), -71.5 ps (704)
+     - -35.3 ps (2) and -8.3 ps (1), ``s_axi_awvalid`` to
+       ``u_ctl_regs.write_address[4]``
+   * - setup, func, SS
+     - -212.2 ps, 887 endpoints
+     - -212.9 ps, 859 endpoints
+   * - slew over 0.32 ns at SS
+     - 264 pins
+     - 227 pins
+
+The remaining hold misses are the AXI4-Lite address input in shift mode,
+which the fast-corner session of the ECO reads against the functional SDC
+only, and one scan hop at 6.9 ps. The other checks have not run on the
+variant, so `make signoff` still signs off the flow's own database
+(VARIANT=base), and the whole sign-off of the variant is the next step.
 
 Next
 ====
 
 Setup and slew need repair on the routed or global-route parasitics, which
 the flow can afford again now that global routing takes minutes, and the
-table port read path may also be restructured. The hold ECO needs a
-legalization that keeps existing cells in place. The drop calls for a denser
-grid at the hold column's west side.
+table port read path may also be restructured. The hold ECO's variant needs
+the whole sign-off, and the ECO session should also read the shift-mode
+constraints. The drop calls for a denser grid at the hold column's west
+side.

@@ -206,3 +206,14 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after detailed routing; sign-off drc passes
      - 14,060 logic cells and 51,055 macros
      - `route-3 <route-3.rst>`_
+   * - route-3, ECO variant
+     - 773d998
+     - hold ECO routed to 0 violations, final report and GDS; sign-off of
+       slack and electrical only
+     - -212.9 (sign-off, SS, extracted)
+     - -37.9
+     - -35.3 (sign-off, FF, shift mode); -6.9 in the functional mode
+     - n/a (incremental)
+     - 0 after detailed routing; sign-off drc not run
+     - 0.3% more than route-3
+     - `route-3 <route-3.rst>`_

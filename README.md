@@ -34,7 +34,7 @@ record runs/route-3.rst.
 | Header interval, workload | at most 2.0 cycles | 2.00 | signoff bench, route-3, 5b5f638 | met |
 | Beat 0 in to last beat out | at most 19 cycles | 18 | signoff bench, route-3, 5b5f638 | met |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -212.2 ps (table port read path), output setup -59.0 ps | signoff, route-3, 5b5f638 | missed |
-| Hold, 10 ps | slack not negative | -79.7 ps at FF, -51.4 ps at SS, on scan hops | signoff, route-3, 5b5f638 | missed |
+| Hold, 10 ps | slack not negative | -79.7 ps at FF, -51.4 ps at SS, on scan hops; after the hold ECO -6.9 ps (func, FF) and -35.3 ps (shift, FF, AXI address input), slack and electrical checks only | signoff, route-3, 5b5f638; ECO variant 773d998 | missed |
 | Cells | about 48,000 (estimate) | 86,119 synthesized | signoff size, route-3, RTL of 04837c7 | over the estimate, see below |
 | Outline | 3:2 at 53% | core 424.008 x 282.690 um, 53.0% at scan size | frozen at 35eb53c, used by route-3 | met |
 | Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off drc and lvs pass | route-3, 5b5f638 | met |
@@ -108,8 +108,9 @@ Open, with their figures in signoff/pending and runs/:
 
 - Hold (-79.7 ps at FF on scan hops): the flow's hold repair after the tree
   gives up on a miss that exists only with both corners in one session. The
-  ECO stage `make eco` cleared every hold miss at the fast corner on route-3,
-  but its detailed route stopped with DRT-1231 (see below).
+  ECO stage `make eco` took it to -6.9 ps (functional) and -35.3 ps (shift
+  mode, on the AXI4-Lite address input) on route-3, and its variant still
+  needs the whole sign-off.
 - Setup (-212.2 ps at SS on the table port's read path) and slew (264 pins
   at SS): the flow skips repair on global-route parasitics, which took two
   hours with the old floorplan and would now take minutes.
@@ -161,9 +162,11 @@ parasitics, repairs hold with the flow's 10 ps margin, legalizes, reroutes
 the nets whose pins were added or moved and those of every cell within 1 um
 of a new or moved cell, fills, and writes the flow variant `eco`, whose
 final report and GDS the flow then makes; `make signoff VARIANT=eco` signs
-that variant off. It does not yet complete: on route-3 its hold repair
-cleared every miss at the fast corner, but its detailed route stopped twice
-with DRT-1231 (a pin without an access point), so `make signoff` uses the
+that variant off. The placed cells are locked while the new ones are
+legalized. On route-3 it routed to 0 violations and took hold from -79.7 ps
+(1,552 endpoints) to -6.9 ps (1 endpoint) in the functional mode at FF, but
+only the slack and electrical checks have run on its variant
+(runs/reports/route-3-eco-slack.txt), so `make signoff` still signs off the
 flow's own final database.
 
 Results go to `build/`, which is meant to be a link to a folder outside the

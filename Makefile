@@ -13,9 +13,8 @@ REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 CTS       := $(RESULTS)/4_cts.odb
 GRT       := $(RESULTS)/5_1_grt.odb
-# The final database of record is the flow's own (base). VARIANT=eco takes the
-# hold ECO's variant (make eco), which so far has had only the slack and
-# electrical checks of the sign-off (run route-3).
+# The final database of record is the flow's own (base, run clean-1).
+# VARIANT=eco takes the variant of the ECO on the routed database (make eco).
 VARIANT   ?= base
 FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
 GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds
@@ -40,7 +39,7 @@ ci:
 # project's own checks on the final database. Every step runs, so that one failure
 # does not hide the others, and the target fails if any of them failed.
 signoff:
-	$(MAKE) -k CLOCK_ODB=$(FINAL) final-db signoff-run scan-shift-final design-figures clock-report idle-power fourstate picture-final
+	$(MAKE) -k CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) final-db signoff-run scan-shift-final design-figures clock-report idle-power fourstate picture-final
 
 # The bench with its mutants, in a folder of its own
 bench:
@@ -132,22 +131,16 @@ grt:
 final:
 	$(ORFS) finish
 
-# Hold ECO on the routed database: a variant of its own, whose 6_1_fill.odb
-# the flow's final report and GDS steps then take
+# ECO on the routed database (flow/eco.tcl, scripts/eco.sh): hold repair at
+# the fast corner in each mode, setup and slew repair at the slow corner,
+# detailed routing of the changed nets, then the flow's final report and GDS
+# steps, in a variant of its own. A step is redone when its inputs' content
+# changed.
 ECO_VARIANT := eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(ECO_VARIANT)
 
 eco: final
-	@if [ -s $(ECO_RESULTS)/6_final.gds ] && [ $(ECO_RESULTS)/6_final.gds -nt $(RESULTS)/6_final.odb ] \
-		&& [ $(ECO_RESULTS)/6_final.gds -nt flow/eco_hold.tcl ]; then \
-		echo "eco: $(ECO_RESULTS)/6_final.gds is newer than the base database and the script"; \
-	else \
-		rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds && \
-		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ULCL_ECO_BASE=$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-		test -s $(ECO_RESULTS)/6_1_fill.odb && \
-		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
-		test -s $(ECO_RESULTS)/6_final.gds; \
-	fi
+	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)' ECO_BASE=$(RESULTS) ECO_DIR=$(ECO_RESULTS) scripts/eco.sh
 
 # The final database of the chosen variant
 final-db: $(if $(filter eco,$(VARIANT)),eco,final)
@@ -160,11 +153,13 @@ scan-shift-final: final-db
 
 CLOCK_ODB   ?= $(CTS)
 CLOCK_JUDGE ?= 1
+# Extracted parasitics for a routed database; empty estimates them from placement
+CLOCK_SPEF  ?=
 
 # Clock tree figures at SS, TT and FF, judged at SS. CLOCK_JUDGE=0 reports a missed
 # target without failing, and a run that cannot finish fails either way.
 clock-report:
-	CLOCK_OUT=$(WORK_HOME)/clock_report CLOCK_JUDGE=$(CLOCK_JUDGE) scripts/clock_report.sh $(CLOCK_ODB)
+	CLOCK_OUT=$(WORK_HOME)/clock_report CLOCK_JUDGE=$(CLOCK_JUDGE) CLOCK_SPEF=$(CLOCK_SPEF) scripts/clock_report.sh $(CLOCK_ODB)
 
 # The clock report must reject an SRAM whose clock arrives late
 check-clock-cases:

@@ -125,8 +125,16 @@ foreach clock_name {core_clk ctl_clk} {
   }
 }
 
-# Read or estimate parasitics
-if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+# Read or estimate parasitics: CLOCK_SPEF is one extraction for every corner
+# (the kit has one set of RC rules), CLOCK_SPEF_DIR holds CORNER.spef files
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  set spef_file $::env(CLOCK_SPEF)
+  if {![file readable $spef_file]} {
+    stop "$spef_file not readable"
+  }
+  read_spef $spef_file
+  set parasitics "extracted, $spef_file"
+} elseif {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
   set spef_file $::env(CLOCK_SPEF_DIR)/$corner.spef
   if {![file readable $spef_file]} {
     stop "$spef_file not readable"

@@ -7,7 +7,7 @@ patience = 3
 # The flow's work folder, which another run can give with -D work=FOLDER
 [vars]
 work = "build/ulcl"
-# The flow variant of the final database: base, or eco after the hold ECO (make eco)
+# The flow variant of the final database: base, or eco after the ECO on the routed database (make eco)
 variant = "base"
 
 [files]

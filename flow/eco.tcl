@@ -1,0 +1,308 @@
+# ECO on the routed database, one step a session
+#
+# ULCL_ECO_STEP names the step. Each repair step reads the database of the step
+# before it, with one corner's Liberty alone, and writes its own:
+#
+#   hold_func   fast corner, the flow's constraints (scan_en free, so that
+#               the scan hops that sign-off times in func are seen):
+#               repair_timing -hold
+#   hold_shift  fast corner, shift-mode constraints: repair_timing -hold
+#   setup       slow corner, functional constraints (scan_en held low):
+#               repair_design (slew, capacitance, fanout) and repair_timing -setup
+#   route       unroutes the nets of every cell beside a changed one, routes
+#               every net without wires, fills; writes 6_1_fill.odb for the
+#               flow's final report and GDS steps
+#
+# One corner a session: with the slow and fast corners in one session the
+# divided control clock gets mixed latencies, and the flow's hold repair after
+# the tree read u_ctl_regs.write_address[4] at -169.8 ps, where a fast-corner
+# session reads -5.0 ps, and gave up there (run route-3).
+#
+# Parasitics: the extraction of the base database (6_final.spef), leaving out
+# every net whose pins an earlier step changed (those have lost their wires).
+# Nets without parasitics, those and the ones repair creates in the session,
+# count their pins' capacitance alone: optimistic for setup and pessimistic
+# for hold. Global-route estimates beneath the extraction are refused
+# (EST-0104, inconsistent parasitics state, route-3 trial). The nets of cells
+# beside a changed cell keep their wires and extraction until the route step:
+# unrouting them in the repair steps (trial eco-2) left 86,669 nets without
+# parasitics by the last step, and hold repair on those pin-only loads added
+# buffers that sign-off did not need, 0.49 ns of setup miss on input paths.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ULCL_ECO_STEP)
+set base $::env(ULCL_ECO_BASE)
+set results $::env(RESULTS_DIR)
+foreach name {6_final.odb 6_final.sdc 6_final.spef} {
+  if {![file readable $base/$name]} {
+    error "ULCL ECO: $base/$name is missing"
+  }
+}
+array set previous {
+  hold_func  {}
+  hold_shift hold_func
+  setup      hold_shift
+  route      setup
+}
+if {![info exists previous($step)]} {
+  error "ULCL ECO: unknown step '$step'"
+}
+if {$previous($step) eq ""} {
+  set input $base/6_final.odb
+} else {
+  set input $results/6_0_eco_$previous($step).odb
+}
+if {![file readable $input]} {
+  error "ULCL ECO: $input is missing"
+}
+set output $results/6_0_eco_$step.odb
+
+source_env_var_if_exists PLATFORM_TCL
+if {$step eq "setup"} {
+  set corner slow
+  set libs $::env(SLOW_LIB_FILES)
+} else {
+  set corner fast
+  set libs $::env(FAST_LIB_FILES)
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $input
+set block [ord::get_db_block]
+
+proc ulcl_eco_report {when} {
+  puts "ULCL ECO $::step ($::corner corner, $::mode): $when, worst hold [format %.1f [worst_slack -min]] ps,\
+    worst setup [format %.1f [worst_slack -max]] ps, [llength [$::block getInsts]] instances"
+}
+
+# ---------------------------------------------------------------------------
+# Routing step
+if {$step eq "route"} {
+  set mode none
+  # Unroute the nets that the repair steps listed as beside a changed cell
+  set listed 0
+  set cut 0
+  foreach before {hold_func hold_shift setup} {
+    set f [open $results/6_0_eco_${before}_neighbour_nets.txt]
+    foreach name [split [string trim [read $f]] \n] {
+      if {$name eq ""} {
+        continue
+      }
+      incr listed
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cut
+      }
+    }
+    close $f
+  }
+  puts "ULCL ECO route: $listed nets listed beside changed cells, $cut of them unrouted here"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  puts "ULCL ECO route: $unrouted signal nets without wires"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  if {[env_var_exists_and_non_empty FILL_CELLS]} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  orfs_write_db $results/6_1_fill.odb
+  file copy -force $base/6_final.sdc $results/6_1_fill.sdc
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Repair steps
+# Constraints: hold in func reads the flow's SDC with scan_en free, since with
+# scan_en held low OpenSTA drops the scan input's hold check, which sign-off
+# times in func (trial eco-2 left the scan hop into u_extract.key_s4[38] at
+# -80.0 ps); setup reads the sign-off's func SDC, so that the scan enable's
+# paths into the clock gates' SE pins are not repaired; shift holds scan_en high.
+set ::clock_tree_built 1
+if {$step eq "hold_shift"} {
+  set mode shift
+  read_sdc $::env(ULCL_FLOW_DIR)/ulcl_shift.sdc
+} elseif {$step eq "hold_func"} {
+  set mode "func, scan_en free"
+  read_sdc $base/6_final.sdc
+} else {
+  set mode func
+  read_sdc $::env(ULCL_FLOW_DIR)/ulcl_func.sdc
+}
+set_propagated_clock [all_clocks]
+# Wire resistance and capacitance per layer, for the repairs' buffering
+source $::env(SET_RC_TCL)
+source $::env(ULCL_FLOW_DIR)/route_congestion.tcl
+
+foreach pattern $::env(DONT_USE_CELLS) {
+  set cells [get_lib_cells -quiet */$pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+# The hold cells only where hold is repaired: in trial eco-2 the setup step's
+# repair_design drove long wires with HB1xp67 (0.51 ns of slew)
+if {$step ne "setup"} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+}
+
+# Extracted parasitics, leaving out every net without its routed wire
+global_route -start_incremental
+set spef $base/6_final.spef
+set drop {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    lappend drop [$net getName]
+  }
+}
+if {[llength $drop]} {
+  set list [file join $results 6_0_eco_${step}_unrouted.txt]
+  set f [open $list w]
+  puts $f [join $drop \n]
+  close $f
+  set spef [file join $results 6_0_eco_${step}.spef]
+  exec -ignorestderr $::env(ULCL_FLOW_DIR)/spef_drop.awk $list $base/6_final.spef > $spef
+}
+read_spef $spef
+puts "ULCL ECO $step: [llength $drop] nets without wires left out of the extraction"
+ulcl_eco_report before
+
+# Every instance's place and master, every net's pins
+array set place {}
+array set master {}
+foreach inst [$block getInsts] {
+  set place([$inst getName]) [$inst getLocation]
+  set master([$inst getName]) [[$inst getMaster] getName]
+}
+array set pins {}
+foreach net [$block getNets] {
+  set list {}
+  foreach iterm [$net getITerms] {
+    lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set pins([$net getName]) [lsort $list]
+}
+
+remove_fillers
+if {$step eq "setup"} {
+  # Slew, capacitance and fanout to the Liberty limits with margin; long wires
+  # are left alone (every routed net is within the die's 428 um).
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose
+  repair_timing -setup -setup_margin 20 -skip_last_gasp -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(ULCL_ECO_HOLD_MARGIN) -verbose
+}
+
+# Legalize only new and resized cells: every other cell is locked while
+# detailed placement runs. In route-3, legalizing with all cells free moved
+# 5,489 of them, and detailed routing then stopped with DRT-1231 on pins that
+# had lost their access point.
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place($name)] && $master($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+puts "ULCL ECO $step: [llength $fixed] cells held in place while new and resized ones were legalized"
+
+# Unroute every net with a new, lost or moved pin or a new, resized or moved
+# cell, and list for the route step every other net of a cell beside one. In
+# run route-3 the ECO's detailed route stopped with DRT-1231 on
+# u_ingress.beat0[103]/D, a pin of an untouched net whose access a
+# neighbouring new cell had taken, after rerouting only the nets with changed
+# pins.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place($name)] || $place($name) ne [$inst getLocation]
+      || $master($name) ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+  }
+}
+set margin [ord::microns_to_dbu 1.0]
+set bin [ord::microns_to_dbu 10.0]
+array set bins {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $margin) / $bin}]} {$bx <= ([$box xMax] + $margin) / $bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $margin) / $bin}]} {$by <= ([$box yMax] + $margin) / $bin} {incr by} {
+      lappend bins($bx,$by) $box
+    }
+  }
+}
+array set neighbour {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set found 0
+  for {set bx [expr {[$box xMin] / $bin}]} {!$found && $bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {!$found && $by <= [$box yMax] / $bin} {incr by} {
+      if {![info exists bins($bx,$by)]} {
+        continue
+      }
+      foreach other $bins($bx,$by) {
+        if {[$box xMax] + $margin >= [$other xMin] && [$box xMin] - $margin <= [$other xMax]
+            && [$box yMax] + $margin >= [$other yMin] && [$box yMin] - $margin <= [$other yMax]} {
+          set neighbour([$inst getName]) 1
+          set found 1
+          break
+        }
+      }
+    }
+  }
+}
+puts "ULCL ECO $step: [llength $touched] new, resized or moved cells, [array size neighbour] cells beside them or among them"
+set changed 0
+set beside {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set list {}
+  set own 0
+  set near 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set iname [$inst getName]
+    lappend list "$iname/[[$iterm getMTerm] getName]"
+    if {![info exists place($iname)] || $place($iname) ne [$inst getLocation]
+        || $master($iname) ne [[$inst getMaster] getName]} {
+      set own 1
+    } elseif {[info exists neighbour($iname)]} {
+      set near 1
+    }
+  }
+  if {$own || ![info exists pins($name)] || $pins($name) ne [lsort $list]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  } elseif {$near && [$net getWire] ne "NULL"} {
+    lappend beside $name
+  }
+}
+set f [open $results/6_0_eco_${step}_neighbour_nets.txt w]
+puts $f [join $beside \n]
+close $f
+puts "ULCL ECO $step: [llength $beside] nets beside changed cells listed for the route step"
+puts "ULCL ECO $step: $changed more nets unrouted"
+global_route -end_incremental
+ulcl_eco_report "after (changed nets without parasitics)"
+orfs_write_db $output

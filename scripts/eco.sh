@@ -1,0 +1,50 @@
+#!/bin/bash
+# ECO on the routed base database (flow/eco.tcl), one OpenROAD session a step:
+# hold_func, hold_shift, setup, route; then the flow's final report and GDS
+# steps on the result. A step is redone only when the content of its inputs
+# changed: each output has a .sha1 file with the digest of what made it.
+#
+#   scripts/eco.sh          (from the Makefile, which sets ORFS_RUN and the folders)
+#
+# ORFS_RUN  the flow's make command line, without the target
+# ECO_BASE  results folder of the base variant
+# ECO_DIR   results folder of the eco variant
+set -euo pipefail
+: "${ORFS_RUN:?}" "${ECO_BASE:?}" "${ECO_DIR:?}"
+here=$(cd "$(dirname "$0")/.." && pwd)
+export ULCL_ECO_HOLD_MARGIN=${ULCL_ECO_HOLD_MARGIN:-15}
+mkdir -p "$ECO_DIR"
+
+digest() { sha1sum "$@" | awk '{print $1}' | sha1sum | awk '{print $1}'; }
+
+scripts_digest=$(cd "$here" && { digest flow/eco.tcl flow/spef_drop.awk flow/ulcl.sdc flow/ulcl_func.sdc flow/ulcl_shift.sdc flow/route_congestion.tcl; echo "margin $ULCL_ECO_HOLD_MARGIN"; } | sha1sum | awk '{print $1}')
+base_digest=$(digest "$ECO_BASE/6_final.odb" "$ECO_BASE/6_final.sdc" "$ECO_BASE/6_final.spef")
+
+input=$base_digest
+for step in hold_func hold_shift setup route; do
+  if [ "$step" = route ]; then out=$ECO_DIR/6_1_fill.odb; else out=$ECO_DIR/6_0_eco_$step.odb; fi
+  want=$(printf '%s %s %s\n' "$step" "$input" "$scripts_digest" | sha1sum | awk '{print $1}')
+  if [ -s "$out" ] && [ -s "$out.sha1" ] && [ "$(cat "$out.sha1")" = "$want" ]; then
+    echo "eco: $step is current ($out)"
+  else
+    rm -f "$out" "$out.sha1" "$ECO_DIR/6_final.odb" "$ECO_DIR/6_final.gds" "$ECO_DIR/6_final.gds.sha1"
+    echo "eco: running $step"
+    eval "$ORFS_RUN ULCL_ECO_BASE=$ECO_BASE ULCL_ECO_STEP=$step RUN_SCRIPT=$here/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$step run"
+    if [ ! -s "$out" ]; then
+      echo "eco: $step wrote no $out" >&2
+      exit 1
+    fi
+    echo "$want" > "$out.sha1"
+  fi
+  input=$(digest "$out")
+done
+
+want=$(digest "$ECO_DIR/6_1_fill.odb")
+if [ -s "$ECO_DIR/6_final.gds" ] && [ -s "$ECO_DIR/6_final.gds.sha1" ] && [ "$(cat "$ECO_DIR/6_final.gds.sha1")" = "$want" ]; then
+  echo "eco: final report and GDS are current"
+else
+  rm -f "$ECO_DIR/6_final.odb" "$ECO_DIR/6_final.gds"
+  eval "$ORFS_RUN do-6_report do-gds"
+  test -s "$ECO_DIR/6_final.gds"
+  echo "$want" > "$ECO_DIR/6_final.gds.sha1"
+fi

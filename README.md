@@ -156,18 +156,17 @@ cts`, `make grt`.
 
     make eco NUM_CORES=14
 
-is the hold ECO on the routed database (flow/eco_hold.tcl). It reads
-6_final.odb with the fast corner's Liberty and the final report's
-parasitics, repairs hold with the flow's 10 ps margin, legalizes, reroutes
-the nets whose pins were added or moved and those of every cell within 1 um
-of a new or moved cell, fills, and writes the flow variant `eco`, whose
-final report and GDS the flow then makes; `make signoff VARIANT=eco` signs
-that variant off. The placed cells are locked while the new ones are
-legalized. On route-3 it routed to 0 violations and took hold from -79.7 ps
-(1,552 endpoints) to -6.9 ps (1 endpoint) in the functional mode at FF, but
-only the slack and electrical checks have run on its variant
-(runs/reports/route-3-eco-slack.txt), so `make signoff` still signs off the
-flow's own final database.
+is the ECO on the routed database (flow/eco.tcl, run step by step by
+scripts/eco.sh), one OpenROAD session a step with one corner's Liberty and
+the final report's extraction: `hold_func` and `hold_shift` repair hold at
+FF with the flow's constraints (scan enable free) and the shift-mode
+constraints, `setup` repairs slew, capacitance and setup at SS with the
+functional constraints, each legalizing only its new and resized cells while
+the others stay locked and unrouting the nets whose pins changed, and
+`route` unroutes the nets of cells beside a changed cell, routes, fills and
+writes the flow variant `eco`, whose final report and GDS the flow then
+makes. A step is redone when the content of its inputs changed. `make
+signoff VARIANT=eco` signs that variant off.
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.
@@ -188,7 +187,7 @@ repository (for example under /var/cache) and starts empty on a new machine.
 | rtl/ | SystemVerilog, one module per file; `ulcl` is the top |
 | models/ | behavioural models of the three SRAM macros and the clock gate |
 | tb/ | testbench, reference model, four-state and scan shift benches |
-| flow/ | ORFS settings, SDC for both modes, floorplan, pin, grid, scan, clock and routing hooks, the hold ECO |
+| flow/ | ORFS settings, SDC for both modes, floorplan, pin, grid, scan, clock and routing hooks, the ECO on the routed database |
 | scripts/ | the project's own checks and reports |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |

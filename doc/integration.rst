@@ -145,7 +145,9 @@ Hand-off views                       GDS, LEF, Liberty, netlist, SPEF and SDC
 Pin order                            pin report of the placed design, both header
                                      edges
 Per-macro clock arrivals             arrival of ``core_clk`` at each of the 23 macro
-                                     clock pins, at SS, from the clock tree stage
+                                     clock pins with the macro's own latency, at SS,
+                                     TT and FF, from ``make clock-report`` on the
+                                     final database with its extraction
 Idle and full-load power             cell and macro power with clocks running and
                                      no headers, and on the sustained workload
 ===================================  ===============================================

@@ -217,3 +217,36 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after detailed routing; sign-off drc not run
      - 0.3% more than route-3
      - `route-3 <route-3.rst>`_
+   * - clean-1
+     - a8f2b54
+     - `make signoff` from a clean checkout: GDS, whole sign-off, own checks
+     - -212.2 (sign-off, SS, extracted)
+     - -45.0
+     - -79.7 (sign-off, FF, extracted)
+     - 0
+     - 0 after detailed routing; sign-off drc passes
+     - as route-3 (same layout)
+     - `clean-1 <clean-1.rst>`_
+   * - eco-2
+     - a8f2b54 base; an earlier, uncommitted version of the ECO scripts
+       of df334e5, described in its record
+     - ECO routed to 0 violations, final report, GDS, whole sign-off;
+       failed trial
+     - -489.2 (sign-off, SS, extracted)
+     - -512.1
+     - -80.0 (sign-off, FF, extracted)
+     - n/a (incremental)
+     - 0 after detailed routing; sign-off drc passes
+     - 14,597 logic cells and 51,055 macros
+     - `eco-2 and eco-3 <eco.rst>`_
+   * - eco-3
+     - df334e5 (ECO scripts) on clean-1's layout
+     - ECO routed to 0 violations, final report, GDS, whole sign-off and
+       own checks
+     - -241.6 (sign-off, SS, extracted)
+     - -4.34
+     - -30.7 (sign-off, FF, shift mode); -10.3 in the functional mode
+     - n/a (incremental)
+     - 0 after detailed routing; sign-off drc passes
+     - 14,597 logic cells and 51,055 macros
+     - `eco-2 and eco-3 <eco.rst>`_

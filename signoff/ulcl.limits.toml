@@ -98,3 +98,9 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 19
+
+# Outline fixed at RTL freeze: 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 122934
+max = 122935

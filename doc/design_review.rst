@@ -4,15 +4,22 @@ ULCL slice design review
 
 The plan of the slice was reviewed against the customer's requirements before
 design work started, and again after the first corrections. Each row gives a
-case that failed on the plan, its severity, the fix now in the ULCL slice
-design specification or the ULCL slice interface, and the testbench run
-(``+test=NAME``) or flow run that shows the fix. Rows DR-17 to DR-23 were
-found while the specification was written, and DR-24 onward in
+case that failed on the plan, its severity, the fix as it stands in the ULCL
+slice design specification or the ULCL slice interface, and the testbench run
+(``+test=NAME``), own check or flow run that covers the fix. Rows DR-17 to
+DR-23 were found while the specification was written, and DR-24 onward in
 implementation.
+
+Every bench run named below passed in ``signoff run signoff/ulcl.toml --only
+lock,design,bench`` on the RTL and testbench of commit 7b1c6b0 (header interval
+2.00 cycles, latency 18 cycles), and the four-state reset check (``make
+fourstate``) passed in both orders of reset release. Flow runs are named by
+their run record in runs/. Where a row says that a case is not covered or not
+closed, no test or run shows it yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 7 33 16
+   :widths: 6 32 7 30 25
 
    * - ID
      - Failing case
@@ -28,7 +35,8 @@ implementation.
      - high
      - Every SRAM's read data is registered on the first edge after the read
        (context at E2, prefix word at E3, template at E15).
-     - ``commits``
+     - ``multihome`` (contexts 0x523 and 0x5A0 back to back), ``commits``
+       (template readbacks while a header issues in every slot)
    * - DR-2
      - A branch changes from a 44-byte IPv4 template to a 64-byte IPv6 one
        while a header of that branch waits behind back-pressure. The header
@@ -38,7 +46,8 @@ implementation.
      - Displacement, reach check, lengths and checksum come at issue from a
        template attribute copy written on the same edge as both template
        macros.
-     - ``commits``
+     - ``commits`` (a template commit while 12 headers of the branch wait,
+       and commits at six phases of a header stream)
    * - DR-3
      - With no traffic after reset, the root gate stops the slot phase, so a
        context commit never gets its odd edge and the first beat 0 is lost.
@@ -48,7 +57,9 @@ implementation.
      - Slot phase, admission, ``hdr_in_ready``, beat registers and the table
        port are ungated. Root gates are enabled from registered state. A
        macro gate has no gate above it.
-     - ``reset_order``
+     - ``reset_order`` (table load before the first header, then a header
+       after 400 idle cycles). The timing of the gate enables at SS is part
+       of the sign-off setup check, which is still open in run clean-2.
    * - DR-4
      - A sink that takes a beat on odd edges only, against one issue per slot,
        overflows the output in the third slot. One refusal of beat 1 leaves
@@ -56,15 +67,19 @@ implementation.
      - high
      - Issue against a registered count of free output places, with an output
        queue of three headers (six beat places).
-     - ``backpressure``
+     - ``backpressure`` (half-rate sink, one refusal after beat 0, random
+       ready, stopped sink)
    * - DR-5
      - The trie row sat at y 110 to 277 in a 275 um core, and the bottom row
        held 333 um of bare macro width before any channel or pin window.
      - high
-     - Trie row flush with the top edge, prefix banks in facing pairs, hold
-       and template macros in a block of two rows by three columns. Width and
-       height sums are given for each band.
-     - floorplan and global route
+     - Trie row flush with the top edge, prefix banks in facing pairs. Width
+       and height sums are given for each band. The hold and template macros
+       first formed a block of two rows by three columns, and now stand in
+       one column on the east edge (DR-19).
+     - runs route-3 and clean-2 (global route without overflow, detailed
+       route without violations, sign-off placement, macros and routing
+       checks pass)
    * - DR-6
      - During a core reset the control port accepts a table read that no
        engine answers, and the control bus stalls. A control reset between
@@ -74,7 +89,9 @@ implementation.
      - AXI4-Lite ready outputs are low during either reset. The table port
        copies the target and word before its first write. The flags between
        the domains are cleared by either reset.
-     - ``core_reset``, ``ctl_reset``
+     - ``core_reset``, ``ctl_reset``, ``commits`` (commits around each
+       reset, read back afterwards). The bench fails on a ready or valid
+       output high while ``ctl_rst_out_n`` is low.
    * - DR-7
      - The divider toggle has no reset, so ``ctl_clk`` is unknown in a
        four-state simulation. Reset by the core reset alone, it stops
@@ -84,7 +101,9 @@ implementation.
      - The toggle is held low during core reset, the control reset stays
        pending until a ``ctl_clk`` edge has seen it, and the ready outputs
        are low while it is pending.
-     - ``reset_order``, four-state Icarus run
+     - ``reset_order`` (control released first at power-up, core first
+       later), four-state check. No test makes a core reset while an
+       AXI4-Lite transfer is open.
    * - DR-8
      - A sender drops ``hdr_in_valid`` between beat 0 and beat 1, and the
        header is written to the hold buffer with the previous header's bytes
@@ -93,7 +112,9 @@ implementation.
      - A slot without beat 1 is cancelled and the header completes on a later
        odd edge. A beat whose ``last`` does not match its position is
        discarded and counted.
-     - ``framing``
+     - ``framing`` (gaps of 0 to 5 cycles, wrong ``last`` in both
+       positions). Beat 1 offered first after a core reset is not a
+       directed case.
    * - DR-9
      - At a symmetric reach of 48, an IPv6 outer header with 36 bytes of
        extension headers (``L_old`` 96) and a 44-byte IPv4 template give
@@ -102,15 +123,20 @@ implementation.
      - medium
      - The shifter covers ``-SHIFT_REACH <= d <= min(SHIFT_REACH, 28)``, and
        the reach is sized on the shrink side, where 64 loses no valid header.
-     - ``drops``
+     - ``drops`` (d = -64 kept, d = -68 dropped and counted), ``families``
+       (d = -64 and d = +28 kept)
    * - DR-10
      - A root gate above every group or macro gate puts two gates on a path.
        A 460 um trunk (about 200 ps), a leaf tree (about 120 ps) and two
        gates (about 60 ps each) reach 415 to 465 ps against 350 ps.
      - medium
-     - No path passes more than one gate. Designed trunk at double width on
-       M6 and M7, an insertion budget for each branch, measured at SS.
-     - clock tree stage with the skew and insertion script
+     - No path passes more than one gate. A designed tree with a repeated
+       trunk, a feed and padding for each branch, balanced and measured at
+       SS. The trunk routes on M4 and above without the double-width rule,
+       because the router dropped that rule net by net (run route-1).
+     - Not closed. The RTL and the designed tree put at most one gate on
+       any path, but in the clock report of run clean-2 insertion at SS is
+       607.6 ps at the latest sink (mean 438.1 ps) against 350 ps.
    * - DR-11
      - A header grows by d = +28 bytes. The last 28 bytes of the input window
        no longer fit in the 128-byte output, and a downstream unit that
@@ -118,7 +144,9 @@ implementation.
      - high
      - The downstream unit continues at original byte 128 - max(d, 0). The
        valid output bytes are 0 to 128 + min(d, 0) - 1.
-     - ``drops`` at d = +28 checks ``hdr_out_delta`` and the output window
+     - ``families`` at d = +28 compares ``hdr_out_delta`` and every output
+       byte with the model. The continuation itself is the downstream
+       unit's and no test here covers it.
    * - DR-12
      - The root gates are closed while their groups are idle, so a template
        write never clocks the attribute copy, and a synchronous reset does not
@@ -126,7 +154,8 @@ implementation.
      - high
      - Root gates are forced open during core reset and 2 cycles after. The
        attribute copy has its own gate, enabled by template writes.
-     - ``commits``, ``reset_order``, four-state Icarus run
+     - ``commits``, ``reset_order`` (templates written while the egress
+       group is idle), four-state check
    * - DR-13
      - The plan does not say which half of the prefix word selects which
        branch, or what happens for inner IPv4 or a context that is not
@@ -142,7 +171,8 @@ implementation.
      - high
      - The table port and the slot phase keep running until a copied commit
        completes, then take the reset.
-     - ``core_reset``
+     - ``commits`` (core reset during a context commit, read back after),
+       ``core_reset`` (the same for a trie commit)
    * - DR-15
      - ``ctl_clk`` is stopped during core reset, so the AXI4-Lite master on
        ``ctl_clk_out`` cannot be reset with the block, and ``bvalid`` and
@@ -151,7 +181,8 @@ implementation.
      - ``ctl_clk`` restarts with the control reset still asserted for two
        edges. New output ``ctl_rst_out_n`` resets the master. The valid
        outputs are forced low during reset.
-     - ``core_reset``, ``reset_order``
+     - ``core_reset``, ``reset_order`` (the bench fails if
+       ``ctl_rst_out_n`` does not pulse after each reset)
    * - DR-16
      - Beat 1 of header A is lost and beat 1 of header B arrives in its place
        marked ``last`` = 0 after a gap. The held beat 0 of A is joined to
@@ -167,7 +198,9 @@ implementation.
      - medium
      - Branch budget of 170 ps trunk, 60 ps gate and 120 ps leaf. Ungated
        branches get a delay in place of the gate.
-     - clock tree stage with the skew and insertion script
+     - Not closed. In run clean-2 every branch mean lies between 423.6 and
+       446.4 ps after padding, but skew at SS is 222.1 ps against 80 ps
+       (clock report).
    * - DR-18
      - A register stage added in ``extract`` to close timing moves the trie
        level 0 read from odd E5 to even E6, the edge on which the table port
@@ -175,23 +208,27 @@ implementation.
      - medium
      - The spare latency cycle is only spent after the SRAM reads of E14.
        The specification states why.
-     - ``workload``, ``commits``
+     - ``workload`` (latency 18 cycles and 2.00 cycles per header during
+       11 table commits), ``commits``
    * - DR-19
      - The hold and template block is 2 x 46.8 = 93.6 um tall against the
        84 um prefix band. Placed next to the control window it takes 10 um of
        the middle band under trie levels 6 and 7, where the hold write data
        crosses.
      - low
-     - The block is flush with the south-east corner (x 302.6 to 422.4),
-       under the context macro and the rewrite column.
-     - floorplan and global route
+     - The block went first to the south-east corner. There it left 128
+       tracks of overflow (run route-1), so the four hold macros now stand
+       in one column on the east edge with the template pair at its north
+       end, away from the middle band under trie levels 6 and 7.
+     - runs route-2, route-3 and clean-2 (global route without overflow,
+       detailed route without violations)
    * - DR-20
      - The 145 south pins in the 20 um control window need a 0.14 um pitch,
        under three M5 tracks per pin.
      - low
      - South pins spread over the whole window between the last prefix pair
-       and the hold block, about 45 um wide, about 0.3 um per pin.
-     - floorplan and global route
+       and the hold column, x 221.5 to 380.9 um, about 1.1 um per pin.
+     - run clean-2 (sign-off routing and drc checks pass)
    * - DR-21
      - A control reset of one ``core_clk`` cycle is seen by one ``ctl_clk``
        edge, so ``ctl_rst_out_n`` gives the master one reset edge, not two as
@@ -199,14 +236,16 @@ implementation.
      - low
      - The control reset is held for two ``ctl_clk`` edges after its request
        ends, after either reset.
-     - ``ctl_reset``
+     - ``ctl_reset`` (pulses of 1 to 4 cycles from either ``ctl_clk_out``
+       phase, ``ctl_rst_out_n`` checked low on K1 to K3 and high on K4)
    * - DR-22
      - An IPv4 outer header with L + n >= 65,536: ``~fold(csum + L + n)``
        without the modulo differs by one from the checksum of the filled total
        length field, so model and RTL can disagree.
      - low
      - The checksum uses the filled total length T = (L + n) mod 2^16.
-     - ``families``
+     - Not covered. The largest total length in the bench is 44 + 65,400
+       (``families``), so L + n never reaches 65,536.
    * - DR-23
      - ``hdr_in_ready`` is registered from ``rst``, which is asserted one edge
        after the sampled core reset. Ready is then still high in the cycle
@@ -215,7 +254,9 @@ implementation.
      - low
      - ``hdr_in_ready`` is cleared from the sampled core reset, one edge
        earlier, so it is low at every reset edge.
-     - ``core_reset``
+     - Not covered at R+2 and R+3, the edges of this case. ``core_reset``
+       checks ``hdr_in_ready`` low from the cycle that ends on R+4 to F+1
+       and high at F+2.
    * - DR-24
      - The rewrite filled the GTP-U length at template bytes 32..33 (IPv4
        outer) and 52..53 (IPv6 outer). GTP-U starts at byte 28 or 48, so
@@ -223,7 +264,7 @@ implementation.
        TEID and the template's stale length.
      - high
      - The GTP-U length is filled at bytes 30..31 and 50..51.
-     - ``drops``, ``families`` (every output byte compared)
+     - ``families``, ``drops`` (every output byte compared with the model)
    * - DR-25
      - The AXI4-Lite handshake gate was a ``core_clk`` register. Launched on
        an odd edge, it had 1.0 ns to the next ``ctl_clk_out`` edge, all of it
@@ -233,7 +274,9 @@ implementation.
      - The gate is a ``ctl_clk`` register that falls on the first
        ``ctl_clk`` edge that sees a reset request. The control registers take
        the reset one ``ctl_clk`` edge later.
-     - run place-1
+     - Not shown closed. Run place-1 had the fix in place. In run clean-2
+       output setup at SS misses on 2 of 606 output endpoints, the worst
+       on ``hdr_out_meta[5]``, and the record does not name the other.
    * - DR-26
      - At power-up the block is held in core reset while ``ctl_clk`` is
        stopped, so the ``ctl_clk`` registers behind the AXI4-Lite ready and
@@ -244,4 +287,5 @@ implementation.
      - Both outputs are also gated by the ``core_clk`` control reset
        register. Its setup path to the ports is a written exception in the
        constraints.
-     - bench runs from random power-up states, four-state Icarus run
+     - run clean-2 (sign-off gatesim, every bench run on the netlists from
+       three random power-up states and from all ones), four-state check

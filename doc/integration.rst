@@ -5,13 +5,15 @@ ULCL slice integration notes
 The slice ``ulcl`` is one flat hard block with a die of 428.328 x 287.010 um
 (a core of 424.008 x 282.690 um inside a 2.16 um margin), placed between
 session lookup on the west and egress encapsulation on the east. The outline
-was fixed at RTL freeze, commit 35eb53c. Signals use M1 to M7 inside the block, and M8
-and M9 carry its power mesh, so you must not route top-level signals over it.
-The ports and their behaviour are specified in the ULCL slice interface.
+was fixed at RTL freeze, commit 35eb53c. Signals use M1 to M7 inside the
+block, and M8 and M9 carry its power mesh, so you must not route top-level
+signals over it on M8 or M9. The ports and their behaviour are specified in
+the ULCL slice interface. The block is not yet signed off (see Known
+limits).
 
 
-Port groups
-===========
+Ports and budgets
+=================
 
 =====  ============================================  =====  ============================
 Edge   Group                                         Pins   Budget outside the block
@@ -19,90 +21,125 @@ Edge   Group                                         Pins   Budget outside the b
 West   ``hdr_in_*`` from session lookup              550    400 ps from ``core_clk``
 East   ``hdr_out_*`` to egress encapsulation         553    500 ps from ``core_clk``
 South  ``core_clk``, ``core_rst_n``, ``ctl_rst_n``,  39     400 ps from ``core_clk``,
-       ``scan_en``, ``scan_in``, ``scan_out``,              ``ctl_rst_out_n`` from
-       ``ctl_irq``, ``ctl_clk_out``,                        ``ctl_clk_out``
+       ``scan_en``, ``scan_in``, ``scan_out``,              ``ctl_rst_out_n`` 400 ps
+       ``ctl_irq``, ``ctl_clk_out``,                        from ``ctl_clk``
        ``ctl_rst_out_n``
 South  ``s_axi_*`` to the AXI4-Lite master           106    1,000 ps each way from
                                                             ``ctl_clk_out`` at its pin
 =====  ============================================  =====  ============================
 
-The budget is the time the top level may use outside the pin. For the west
+The budget is the time that the top level may use outside the pin. For the west
 group, the path from the launching register in session lookup to the block pin
 must fit in 400 ps of the 1.0 ns period. For the east group, the path from the
 pin to the capturing register in egress, with its setup, must fit in 500 ps.
+The minimum delays are 0 ps. The ``core_clk`` budgets count from the mean
+arrival of ``core_clk`` at the block's registers, not from the clock pin, so
+you must clock the registers on the other side of these ports in step with that
+arrival (given under Clock arrivals). The budget of ``ctl_rst_out_n`` counts
+from the mean arrival of ``ctl_clk`` at the control registers, to which
+``ctl_clk_out`` is balanced.
+
 Inside the block every input reaches a register through a small amount of
 logic, and every output comes from a register, through at most a one-hot
 select of registers (``hdr_out_*``) or a gate with the control reset
 (AXI4-Lite ready and valid, ``ctl_rst_out_n``). Each port is specified with a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. In the ``shift`` mode every port
+has 400 ps against ``core_clk`` at 10 ns.
 
 
 Pin order
 =========
 
-The exact coordinates are in the pin report of the placed design, which is
-delivered with the routed database. Both header edges have the same order
-from south to north, so session lookup and egress can route to the block
-without crossings:
+The pin order below is offered to the chip top and has not yet been accepted.
+The exact coordinates of every pin are in the pin table delivered with the
+block, which is written from the database of the release run. Both header
+edges have the same order from south to north, so session lookup and egress
+can route to the block without crossings:
 
 =====  ================================================================
-Edge   Order from south to north
+Edge   Order
 =====  ================================================================
-West   ``hdr_in_data`` bits 0 to 255, ``hdr_in_ctx``, ``hdr_in_meta``
-       bits 0 to 11, ``hdr_in_valid``, ``hdr_in_last``, ``hdr_in_ready``,
-       ``hdr_in_meta`` bits 12 to 23, ``hdr_in_data`` bits 256 to 511
-East   ``hdr_out_data`` bits 0 to 255, ``hdr_out_branch``,
-       ``hdr_out_delta``, ``hdr_out_meta`` bits 0 to 11,
-       ``hdr_out_valid``, ``hdr_out_last``, ``hdr_out_ready``,
+West   south to north: ``hdr_in_data`` bits 0 to 255, ``hdr_in_ctx``,
+       ``hdr_in_meta`` bits 0 to 11, ``hdr_in_valid``, ``hdr_in_last``,
+       ``hdr_in_ready``, ``hdr_in_meta`` bits 12 to 23, ``hdr_in_data``
+       bits 256 to 511
+East   south to north: ``hdr_out_data`` bits 0 to 255,
+       ``hdr_out_branch``, ``hdr_out_delta``, ``hdr_out_meta`` bits 0 to
+       11, ``hdr_out_valid``, ``hdr_out_last``, ``hdr_out_ready``,
        ``hdr_out_meta`` bits 12 to 23, ``hdr_out_data`` bits 256 to 511
-South  ``scan_in``, ``scan_en``, ``core_rst_n``, ``ctl_rst_n``,
-       ``core_clk``, ``ctl_clk_out``, ``ctl_rst_out_n``, ``ctl_irq``,
-       the AXI4-Lite channels (AW, W, B, AR, R), ``scan_out``, from west
-       to east
+South  west to east: ``scan_in``, ``scan_en``, ``core_rst_n``,
+       ``ctl_rst_n``, ``core_clk``, ``ctl_clk_out``, ``ctl_rst_out_n``,
+       ``ctl_irq``, the AXI4-Lite channels (AW, W, B, AR, R, each valid
+       and ready first), ``scan_out``
 =====  ================================================================
 
 Buses are placed lowest bit first. The handshakes sit at the middle of the
 west and east edges because they steer both halves of the data bus inside the
-block. The south pins sit in the window between the prefix banks and the hold
-column, x 221.5 to 380.9 um from the die's lower-left corner.
+block. Each edge's pins are spread evenly over its span and centred on the
+48 nm routing tracks of their layer:
+
+=====  =====  =====================================  ============
+Edge   Layer  Span (um from the die's lower left)    Pitch (um)
+=====  =====  =====================================  ============
+West   M4     y 12.16 to 274.85                      about 0.478
+East   M4     y 12.16 to 274.85                      about 0.475
+South  M5     x 221.52 to 380.92                     about 1.10
+=====  =====  =====================================  ============
+
+The west and east spans keep 10 um clear of the corners. The south window
+lies between the last prefix bank pair and the hold SRAM column. Each pin is
+a 0.084 x 0.024 um shape on the die edge (0.024 x 0.084 um on the south
+edge). The north edge has no pins.
 
 
-Control clock and reset
-=======================
+Control clock
+=============
 
 The AXI4-Lite master must run on ``ctl_clk_out``, a 500 MHz clock forwarded
-from the block's own divider. The AXI4-Lite budgets count from that pin, so do
-not re-time the bus on ``core_clk``. ``ctl_clk_out`` stops while a core reset
-is in effect.
+from the block's own divider. It is ``core_clk`` with every second pulse
+removed by a clock gate, so its rising edges coincide with ``core_clk`` rising
+edges, and it is high for one ``core_clk`` high phase in each 2.0 ns period.
+Use only its rising edge. The AXI4-Lite budgets count from that pin, so do not
+re-time the bus on ``core_clk``. The master may use 1,000 ps from a
+``ctl_clk_out`` edge at the pin to deliver an input to the block pin, and the
+block delivers its outputs within 1,000 ps of that edge.
 
-``ctl_rst_out_n`` is the synchronous reset for the master, launched on
-``ctl_clk_out``. Use it as the master's reset, because the master cannot take
-a reset while its clock is stopped. It falls on the first ``ctl_clk_out``
-edge after a reset request, so the master samples it low from the next edge
-at the latest.
-It stays low at every ``ctl_clk_out`` edge until the control domain of the
-block is released, and it rises on the same edge as the block's AXI4-Lite
-ready outputs are enabled. After a core reset it is low through the whole
-reset, also at power-up from the second ``core_clk`` edge of the reset, and
-the master sees at least three reset edges once the clock restarts. The
-exact edges are given in the ULCL slice interface.
+In run clean-2 ``ctl_clk_out`` leaves its pin 430.8 ps after ``core_clk`` at
+SS (323.1 ps at TT, 262.0 ps at FF), and the ``ctl_clk`` registers are clocked
+at 440.1 ps on average at SS.
+
+``ctl_clk_out`` stops while a core reset is in effect and restarts two
+``core_clk`` edges after the reset ends. In the ``shift`` mode ``scan_en``
+opens the divider gate, so ``ctl_clk_out`` is ``core_clk`` itself.
 
 
 Reset rules
 ===========
 
 * ``core_rst_n`` and ``ctl_rst_n`` are synchronous to ``core_clk`` and active
-  low. Drive them from registers on ``core_clk``.
+  low. Drive them from registers on ``core_clk``, because the block samples
+  them without a synchronizer.
 * A core reset resets the whole block, including the control domain. A pulse
-  of any length is stretched to at least 8 cycles inside the block.
-* A control reset of any length keeps ``ctl_rst_out_n`` low for at least
-  three ``ctl_clk_out`` rising edges after ``ctl_rst_n`` is released, so you
-  can use it for the master after either reset.
+  of any length is stretched to at least 8 cycles inside the block. Counted
+  from the first edge that samples ``core_rst_n`` high, the first beat 0 can
+  be accepted 11 edges later and the first AXI4-Lite handshake can complete
+  16 edges later.
+* ``ctl_rst_out_n`` is the synchronous reset for the master. Use it, because
+  the master cannot take a reset while its clock is stopped. It falls on the
+  ``core_clk`` edge after a reset is sampled, is held low from the next
+  ``ctl_clk_out`` edge by a ``ctl_clk`` register, and rises on the same edge
+  as the block's AXI4-Lite ready outputs are enabled. After a core reset it is
+  low through the whole reset, also at power-up, and the master sees at least
+  three reset edges once the clock restarts. After a control reset of any
+  length it stays low for at least three ``ctl_clk_out`` rising edges after
+  ``ctl_rst_n`` is released.
 * A core reset can end the output between beat 0 and beat 1 of a header. The
   downstream unit must discard a beat 0 that is not followed by its beat 1,
   or take the same reset.
-* The tables keep their contents through either reset. Software reloads them
-  only after a power-up.
+* The tables keep their contents through either reset. Software loads them
+  after power-up.
+
+The exact edges are given in the ULCL slice interface, section Resets.
 
 
 Downstream continuation
@@ -114,51 +151,135 @@ continue the packet after the window at original byte 128 - max(d, 0), and
 must take only output bytes 0 to 128 + min(d, 0) - 1 from the window. When the
 header grows, the last d bytes of the input window are taken again from the
 packet. When it shrinks, the last -d bytes of the output window are zero and
-are not part of the packet.
+are not part of the packet. Growth is at most 28 bytes and shrink at most 64
+bytes. A header outside that range is dropped and counted in DROP_REACH.
 
 
 Power
 =====
 
-The block power pins (VDD, VSS) are on M9. Connect them from the top-level
-mesh over the whole block, not at its edges only.
+The block power pins, VDD and VSS, are the block's M9 straps (20 of each in
+run grid-1). Connect them from the top-level mesh over the whole block, not at
+its edges only, because the block's IR drop is judged with every M9 pin held
+at the supply.
+
+The grid is a mesh with a VDD and VSS pair of straps per pitch on each layer:
+
+==============  ==========  ============  ==========  ===============================
+Layer           Width (um)  Spacing (um)  Pitch (um)  Use
+==============  ==========  ============  ==========  ===============================
+M1, M2          0.018                     0.54        rails on every cell row
+M5              0.12        0.072         5.4         straps, every cell within
+                                                      2.7 um of a via stack
+M6              0.288       0.096         10.8        straps
+M7              0.544       0.128         21.6        straps
+M8              1.6         0.4           21.6        mesh
+M9              1.6         0.4           21.6        mesh and block pins
+M5 over SRAMs   0.12        0.072         5.4         macro grid from the SRAMs' M4
+                                                      rails up to M7
+==============  ==========  ============  ==========  ===============================
 
 The specification limits static IR drop to 3% per rail, and the drop of the
-top-level grid adds to the drop inside the block. The block is designed to
-use at most 2% from its M9 pins to the farthest cell, which leaves 1% for the
-top-level grid from the supply to those pins. The IR assumption for the
-macros is 5 mW for each ``fakeram7_2048x39`` and 3 mW for each other macro,
-87 mW in all, 45 mW of it along the trie row at the top of the block.
+top-level grid adds to the drop inside the block. The block is planned to take
+at most 2% from its M9 pins to the farthest cell, which leaves 1% for the
+top-level grid from the supply to those pins. The last measured block drop is
+1.98% on VDD and 1.97% on VSS (run grid-1, the flow's database before the
+ECO). The IR
+assumption for the macros is 5 mW for each ``fakeram7_2048x39`` and 3 mW for
+each other macro, 87 mW in all, 45 mW of it along the trie row at the top of
+the block.
 
 
-Hand-back
-=========
+Hand-off views
+==============
 
-These items are delivered with the routed database:
+``make views`` writes the hand-off views of the final database into the build
+folder, and ``make check-views`` reads every one of them back.
 
-===================================  ===============================================
-Item                                 Content
-===================================  ===============================================
-Routed database and scripts          the block as signed off, with the flow that
-                                     rebuilds it
-Hand-off views                       GDS, LEF, Liberty, netlist, SPEF and SDC
-Pin order                            pin report of the placed design, both header
-                                     edges
-Per-macro clock arrivals             arrival of ``core_clk`` at each of the 23 macro
-                                     clock pins with the macro's own latency, at SS,
-                                     TT and FF, from ``make clock-report`` on the
-                                     final database with its extraction
-Idle and full-load power             cell and macro power with clocks running and
-                                     no headers, and on the sustained workload
-===================================  ===============================================
+===========  ==================================================================
+View         Content
+===========  ==================================================================
+GDS          the routed block with fill
+LEF          abstract of the block: outline, pins and routing obstructions
+Liberty      timing model of the block in the ``func`` mode at SS, TT and FF
+Netlist      the final netlist, once with and once without the physical-only
+             cells
+SPEF         extracted parasitics, one file per corner
+SDC          the block constraints, one file per mode (``func``, ``shift``)
+===========  ==================================================================
 
-In the latest routed database (run clean-2) the macro clock pins are reached
-from 385.4 to 428.5 ps at SS, 299.7 to 333.3 ps at TT and 247.1 to 283.1 ps
-at FF, with the flip-flops at 438.1, 336.4 and 278.5 ps on average. The table
-for each macro is in the run's clock report (runs/reports/clean-2-clock.txt).
-These figures rest on typical-only SRAM views at SS and FF, so they are
-estimates there.
+The routed database with the scripts that rebuild it, the pin table, the clock
+arrivals and the power figures below complete the hand-off. Scan has 16 chains
+on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched after placement and
+shifted at 100 MHz with ``scan_en`` high. The chain order is in the scan
+report of the placed design.
 
-Scan has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched after
-placement and shifted at 100 MHz with ``scan_en`` high. The chain order is in
-the scan report of the placed design.
+
+Clock arrivals
+==============
+
+These are the arrivals of ``core_clk`` in run clean-2, in ps after the edge at
+the ``core_clk`` pin, from ``make clock-report`` on the final database with
+its extraction. Each SRAM arrival is its clock pin plus the macro's own clock
+latency.
+
+=======================================  =====  =====  =====
+Sinks                                    SS     TT     FF
+=======================================  =====  =====  =====
+Flip-flops, mean                         438.1  336.5  278.5
+Trie level 0                             407.1  318.2  268.0
+Trie level 1                             394.0  306.5  257.0
+Trie level 2                             388.7  299.7  249.3
+Trie level 3                             388.0  300.0  250.1
+Trie level 4                             405.7  317.0  266.8
+Trie level 5                             406.5  310.6  255.6
+Trie level 6                             392.7  307.3  258.7
+Trie level 7                             406.1  310.2  255.2
+Context                                  385.4  300.1  251.4
+Prefix bank 0                            427.1  326.1  267.5
+Prefix bank 1                            427.0  325.9  267.3
+Prefix bank 2                            428.5  327.3  268.7
+Prefix bank 3                            427.7  326.6  268.0
+Prefix bank 4                            426.9  325.9  267.3
+Prefix bank 5                            427.3  326.2  267.7
+Prefix bank 6                            396.5  309.1  259.5
+Prefix bank 7                            413.9  317.9  262.8
+Template B0                              418.0  331.4  281.3
+Template B1                              397.4  312.0  263.3
+Hold H0                                  417.8  320.2  264.0
+Hold H1                                  400.9  303.3  247.1
+Hold H2                                  409.1  311.6  255.5
+Hold H3                                  419.9  333.3  283.1
+=======================================  =====  =====  =====
+
+The SRAM latencies come from typical-only views, so the SRAM arrivals at SS
+and FF are estimates.
+
+
+Idle and full-load power
+========================
+
+In run clean-2 the block draws 11.097 mW idle and 79.455 mW at full load, so
+idle power is 13.97% of full load against the specification's 15%. Both
+figures are at the TT corner, with the parasitics extracted from the final
+database (the ECO's), and come from ``make idle-power``. Their activity is a
+simulation of the final netlist in two bench runs: ``+test=idle`` (2,000
+cycles with the clocks running and no header or register access) and
+``+test=workload`` (400 headers back to back during table writes, from the
+first header offered to the last beat taken).
+
+
+Known limits
+============
+
+* The block is not signed off. In run clean-2 setup at SS misses by 243.9 ps
+  and hold at FF by 60.4 ps, core clock skew is 222.1 ps against 80 ps,
+  insertion delay 607.6 ps at the latest sink against 350 ps, port register
+  skew 129.2 ps against 50 ps, and static IR drop 4.52% on VDD and 4.69% on
+  VSS with the earlier grid.
+* The SRAM views are typical only. Every figure that rests on them at SS and
+  FF is an estimate, among them the timing of paths through the SRAMs and the
+  SRAM clock arrivals above.
+* The pin order has not yet been accepted by the chip top.
+* An IPv4 template must have a 20-byte header and an IPv6 template no
+  extension header (ULCL slice interface, section Fields filled).

@@ -614,24 +614,39 @@ skew limit applies.
 Clock tree
 ----------
 
-The core clock is planned as a designed trunk at double width on M6 and M7,
-not the stock tree. The farthest sink is about 250 + 282 = 530 um from the
-root. Each branch has the budget below.
+The core clock enters at the ``core_clk`` pin on the south edge, about 29 um
+east of the middle. The tree is built for skew first and latency second: a
+trunk from the pin to the core's centre, an H-tree of equal wire from there
+to one tap in each of 16 tiles (four columns by four rows, 106 x 71 um), and
+below each tap the gates and two buffer levels of that tile only. Every sink
+therefore sits behind the same number of stages, and no gate or buffer drives
+a wire that leaves its tile.
 
-====================================  ========
-Segment                               ps (SS)
-====================================  ========
-Trunk to the branch point             170
-One clock gate, or a matching delay   60
-Leaf tree                             120
-Insertion delay, core                 350
-====================================  ========
+The latency budget below is for the farthest tile, in the north-west corner,
+at SS on placement estimates with clock wires taken as M5. The figure per
+stage is the delay of the stage with its own wire, from trial tree-6 of the
+clock tree redesign (runs/tree.rst).
 
-Ungated branches get a delay cell in place of the gate, so that gated and
-ungated sinks start from the same arrival. The skew target of 80 ps covers
-flip-flops and SRAM clock pins together, with each macro's internal clock
-latency added to its pin arrival. ``ctl_clk`` branches from the trunk near the
-south pins, passes the divider gate and has an insertion target of 420 ps.
+======================================  ======  ========  ========
+Segment                                 Stages  Wire, um  ps (SS)
+======================================  ======  ========  ========
+Pin and root buffer                     1       0         36
+Trunk to the core's centre              2       170       98
+H-tree to the tile tap                  5       265       216
+Clock gate, or a buffer in its place    1       < 90      45
+Middle and leaf buffers                 2       < 100     90
+Insertion delay, farthest sink          11      < 625     485
+======================================  ======  ========  ========
+
+A stage costs 35 to 50 ps at SS with the wire it drives, so the eleven stages
+alone are over 350 ps. The farthest tap lies about 440 um of wire from the
+pin. On M5 that wire needs a repeater about every 100 um to keep its edge, so
+no arrangement of this pin and outline brings the farthest sink under about
+400 ps. The core insertion target of 350 ps and the control target of
+420 ps are out of reach, and are listed as open with the figure of the
+release run. Skew (80 ps), the port register window (50 ps around the mean)
+and the clock slew limit (60 ps at TT) are reached by balance, not by
+latency.
 
 The tree is built by ``flow/clock_tree.tcl`` before the flow's clock tree
 step, which is then left with nothing to build. The script finds every object
@@ -640,42 +655,43 @@ by query, and builds the tree in this order:
 * Every macro gate is moved beside its macro's clock pin. Group and macro
   gates become ``ICGx8DC``, since an ``ICGx1`` takes about 190 ps at SS to
   drive the 26 fF of an SRAM clock pin.
-* Each group gate is placed at the centroid of its flip-flops and drives three
-  levels of buffers, each buffer at the centroid of the loads that it drives:
-  leaves of ``BUFx12`` with at most 32 flip-flops, then ``BUFx16f``, then at
-  most four ``BUFx24`` next to the gate. The ungated flip-flops (slot phase,
-  admission, ingress beat registers, table port, source match) get the same
-  three levels below a ``BUFx24`` tap at their centroid. Groups are formed by
-  cutting the longer side of the sinks' box at the matching rank, so every
-  buffer of one level has about the same load, and a group wider plus taller
-  than 40 um (leaves) or 120 um (middle level) is cut again, so that no
-  buffer drives distant flip-flops.
-* The 23 macro gates are split into four groups of neighbouring macros, each
-  with a ``BUFx24`` tap and one level of ``BUFx16f`` buffers for two or three
-  gates.
-* A ``BUFx24`` root sits at the clock pin, and the trunk runs to a hub at the
-  centroid of all sinks with a repeater every 100 um. Each branch has its own
-  feed buffer, at the hub, or at the root when the hub would be a detour of
-  40 um or more (the trie row, the prefix banks and the branches on the west
-  side). The hub and the root then drive short wires only.
-* Every tree wire longer than 90 um gets a ``BUFx16f`` repeater every 90 um.
-* The branches are balanced at SS on placement estimates with clock wires on
-  M5: each branch gets ``BUFx4`` pads at its root, about 27 ps each, until its
-  mean latency is within half a pad of the latest branch. The forwarding gate
-  of ``ctl_clk_out`` is padded to the mean of the ``ctl_clk`` flip-flops
-  instead, so that the AXI4-Lite budgets count from a pin that is level with
-  the control registers.
+* A ``BUFx24`` root sits at the clock pin. The trunk runs to the core's
+  centre with a repeater every 90 um, and the H-tree splits the core four
+  times along its longer side, with a ``BUFx24`` at the centre of each half.
+  The 16 buffers of the last split are the tile taps.
+* Each group gate is cloned once for each tile that holds some of its
+  flip-flops, and again for every 640 flip-flops in one tile. Each clone sits
+  at the centroid of its flip-flops, takes the group's enable and scan
+  enable, and drives up to six middle ``BUFx16f`` buffers and leaves of
+  ``BUFx12`` with at most 32 flip-flops. Leaves span at most 40 um and middle
+  groups 60 um (width plus height). Gate cloning keeps one gate on every path,
+  and equivalence checking proves clock gates as enables, so the clones need
+  no other change. The divider gate is cloned the same way, and the
+  constraints create ``ctl_clk`` on every clone's output.
+* The ungated flip-flops of each tile get a ``BUFx16f`` in place of the gate,
+  with the same two levels below it.
+* The macro gates of each tile hang below two ``BUFx16f`` levels from the tap,
+  which match the gate and middle level of the flip-flops' branches.
+* The forwarding gate of ``ctl_clk_out`` and the port's buffer are moved to
+  the port, and the gate is fed from the tap of that tile.
+* The branches are balanced at SS on placement estimates: a branch whose mean
+  latency is 18 ps or more below the mean of all core sinks gets one ``BUFx4``
+  pad, about 30 ps, at its root. No branch takes more than one pad, and the
+  latest branches take none. The forwarding gate is held to the mean of the
+  divider branches instead, so that the AXI4-Lite budgets count from a pin
+  that is level with the control registers.
 * The tree cells are marked dont-touch, so timing repair leaves them alone.
 
 The generated clocks ``ctl_clk`` and ``ctl_clk_out`` are deleted while the
-tree is built and balanced, so the divider's branch is timed as one more gate
-of ``core_clk``. The post-tree script reads the SDC again, which restores
+tree is built and balanced, so the divider's branches are timed as gates of
+``core_clk``. The post-tree script reads the SDC again, which restores
 them.
 
-The trunk is not on M6 and M7 at double width. The router takes the clock
-nets on M4 and above, and non-default rules were taken off the clock nets
-before global routing, because the router dropped them one net at a time and
-started its passes again (run route-1).
+The trunk and H-tree are not on a non-default rule. The router takes the
+clock nets on M4 and above, and non-default rules were taken off the clock
+nets before global routing, because the router dropped them one net at a
+time and started its passes again (run route-1). A wide rule on M7 for the
+trunk alone was not tried in a routed run.
 
 Per-macro clock arrivals, insertion and skew at SS, TT and FF are measured by
 ``make clock-report`` (scripts/clock_report.sh), one corner a session, because

@@ -244,60 +244,173 @@ if {$forward_gate eq "NULL" || [llength $macro_gates] != 23} {
 }
 puts "ULCL clock tree: [llength $ungated] ungated sinks, [llength $group_gates] group gates, [llength $macro_gates] macro gates"
 
-# Branch below each group gate
-# A group gate drives up to four long branch wires, so it is the strongest ICG.
-set branch_masters {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Tiles of the H-tree: four columns by four rows of the core
+set core [$block getCoreArea]
+set ::ulcl_columns 4
+set ::ulcl_rows 4
+set ::ulcl_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+proc ulcl_tile {x y} {
+  lassign $::ulcl_core x0 y0 x1 y1
+  set column [expr {int(double($x - $x0) / ($x1 - $x0) * $::ulcl_columns)}]
+  set row [expr {int(double($y - $y0) / ($y1 - $y0) * $::ulcl_rows)}]
+  set column [expr {max(0, min($::ulcl_columns - 1, $column))}]
+  set row [expr {max(0, min($::ulcl_rows - 1, $row))}]
+  return [expr {$row * $::ulcl_columns + $column}]
+}
 
-# Leaves span at most 40 um and the middle level 120 um (width plus height).
-# Without the limit, leaves that mixed distant flip-flops clocked them up to
-# 170 ps after the mean (run clean-2).
-set branch_spans {40 120 0}
-set strong_gate [$db findMaster ICGx8DC_ASAP7_75t_L]
+# Root buffer at the clock pin, trunk to the core's centre
+set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set port_y [expr {[$box yMax] + 2 * $dbu}]
+set root [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_trunk_root $port_x $port_y]
+foreach iterm [$port_net getITerms] { $iterm disconnect }
+[$root findITerm A] connect $port_net
+set root_net [ulcl_tree_net clk_trunk_root_net]
+[$root findITerm Y] connect $root_net
+
+lassign $::ulcl_core x0 y0 x1 y1
+set centre_x [expr {($x0 + $x1) / 2}]
+set centre_y [expr {($y0 + $y1) / 2}]
+set centre [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_htree_0 $centre_x $centre_y]
+ulcl_connect $root_net $port_x $port_y [$centre findITerm A] clk_trunk
+set centre_net [ulcl_tree_net clk_htree_0_net]
+[$centre findITerm Y] connect $centre_net
+
+# Split each box in two along its longer side, with a buffer at the centre
+# of each half, until the boxes are tiles. The last buffers are the taps.
+set nodes [list [list $centre_net $centre_x $centre_y $x0 $y0 $x1 $y1 0]]
+for {set level 1} {$level <= 4} {incr level} {
+  set next {}
+  foreach node $nodes {
+    lassign $node net x y bx0 by0 bx1 by1 path
+    if {$bx1 - $bx0 >= $by1 - $by0} {
+      set xm [expr {($bx0 + $bx1) / 2}]
+      set halves [list [list $bx0 $by0 $xm $by1] [list $xm $by0 $bx1 $by1]]
+    } else {
+      set ym [expr {($by0 + $by1) / 2}]
+      set halves [list [list $bx0 $by0 $bx1 $ym] [list $bx0 $ym $bx1 $by1]]
+    }
+    set side 0
+    foreach half $halves {
+      lassign $half hx0 hy0 hx1 hy1
+      set hx [expr {($hx0 + $hx1) / 2}]
+      set hy [expr {($hy0 + $hy1) / 2}]
+      set name "clk_htree_${path}$side"
+      set buffer [ulcl_tree_cell BUFx24_ASAP7_75t_L $name $hx $hy]
+      ulcl_connect $net $x $y [$buffer findITerm A] $name
+      set out [ulcl_tree_net "${name}_net"]
+      [$buffer findITerm Y] connect $out
+      lassign [ulcl_iterm_point [$buffer findITerm Y]] pin bx by
+      lappend next [list $out $bx $by $hx0 $hy0 $hx1 $hy1 "${path}$side"]
+      incr side
+    }
+  }
+  set nodes $next
+}
+set taps [dict create]
+foreach node $nodes {
+  lassign $node net x y
+  lassign $node - - - bx0 by0 bx1 by1
+  set tile [ulcl_tile [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
+  dict set taps $tile [list $net $x $y]
+}
+puts "ULCL clock tree: H-tree of [dict size $taps] taps from the core's centre"
+
+# Branch roots, each with its sinks, for balancing
 set branch_roots {}
+
+# Give a branch at least four middle buffers, and one for every six leaves
+proc ulcl_middle_count {sinks} {
+  set leaves [expr {int(ceil([llength $sinks] / 32.0))}]
+  return [expr {min($leaves, max(4, int(ceil($leaves / 6.0))))}]
+}
+
+# Gated flip-flops: one clone of the group gate in each tile that holds some of
+# its flip-flops, at their centroid, so that no gate drives a far-flung branch.
+# The original gate serves the tile with most of them.
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
+set clones 0
 foreach gate $group_gates {
   set gclk [$gate findITerm GCLK]
   set net [$gclk getNet]
-  set sinks {}
+  set by_tile [dict create]
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    if {[$iterm isOutputSignal]} continue
+    lassign [ulcl_iterm_point $iterm] pin x y
+    dict lappend by_tile [ulcl_tile $x $y] $iterm
   }
-  set points [lmap iterm $sinks {ulcl_iterm_point $iterm}]
-  lassign [ulcl_centroid $points] x y
-  $gate swapMaster $strong_gate
-  $gate setLocation [expr {int($x)}] [expr {int($y)}]
-  lassign [ulcl_iterm_point $gclk] pin x y
   regsub {\.u_icg$} [$gate getName] {} name
   regsub -all {(^|_)u_} [string map {. _} $name] {\1} name
-  ulcl_branch $name $net $x $y $sinks 3 32 4 $branch_masters $branch_spans
-  lappend branch_roots [list $name [$gate findITerm CLK] $sinks]
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[lmap {tile sinks} $by_tile {list $tile [llength $sinks]}]]] 0]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] disconnect
+  set chunks {}
+  dict for {tile sinks} $by_tile {
+    set count [expr {int(ceil([llength $sinks] / 640.0))}]
+    set part 0
+    foreach chunk [ulcl_split [lmap iterm $sinks {ulcl_iterm_point $iterm}] $count] {
+      lappend chunks [list $tile $part [lmap point $chunk {lindex $point 0}]]
+      incr part
+    }
+  }
+  foreach chunk $chunks {
+    lassign $chunk tile part sinks
+    foreach iterm $sinks { $iterm disconnect }
+    set suffix [expr {$part == 0 ? "tile$tile" : "tile${tile}_$part"}]
+    if {$tile == $largest && $part == 0} {
+      set instance $gate
+      set gclk_net $net
+    } else {
+      set instance [odb::dbInst_create $block $gate_master "[$gate getName]_$suffix"]
+      foreach pin {ENA SE} {
+        [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set gclk_net [ulcl_tree_net "clk_${name}_${suffix}_gclk"]
+      [$instance findITerm GCLK] connect $gclk_net
+      incr clones
+    }
+    lassign [ulcl_centroid [lmap iterm $sinks {ulcl_iterm_point $iterm}]] x y
+    $instance setLocation [expr {int($x)}] [expr {int($y)}]
+    $instance setPlacementStatus PLACED
+    lassign [dict get $taps $tile] tap_net tap_x tap_y
+    ulcl_connect $tap_net $tap_x $tap_y [$instance findITerm CLK] "clk_${name}_${suffix}_feed"
+    lassign [ulcl_iterm_point [$instance findITerm GCLK]] pin x y
+    ulcl_branch "${name}_$suffix" $gclk_net $x $y $sinks 2 32 [ulcl_middle_count $sinks] {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {40 60}
+    lappend branch_roots [list "${name}_$suffix" [$instance findITerm CLK] $sinks]
+  }
+}
+puts "ULCL clock tree: $clones group gate clones"
+
+# Ungated flip-flops: a buffer in each tile in place of the gate
+set by_tile [dict create]
+foreach iterm $ungated {
+  lassign [ulcl_iterm_point $iterm] pin x y
+  dict lappend by_tile [ulcl_tile $x $y] $iterm
+}
+dict for {tile sinks} $by_tile {
+  lassign [ulcl_centroid [lmap iterm $sinks {ulcl_iterm_point $iterm}]] x y
+  set buffer [ulcl_tree_cell BUFx16f_ASAP7_75t_L "clk_ungated_tile$tile" $x $y]
+  set net [ulcl_tree_net "clk_ungated_tile${tile}_net"]
+  [$buffer findITerm Y] connect $net
+  lassign [dict get $taps $tile] tap_net tap_x tap_y
+  ulcl_connect $tap_net $tap_x $tap_y [$buffer findITerm A] "clk_ungated_tile${tile}_feed"
+  ulcl_branch "ungated_tile$tile" $net $x $y $sinks 2 32 [ulcl_middle_count $sinks] {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {40 60}
+  lappend branch_roots [list "ungated_tile$tile" [$buffer findITerm A] $sinks]
 }
 
-# Ungated branch from a tap buffer
-set points [lmap iterm $ungated {ulcl_iterm_point $iterm}]
-lassign [ulcl_centroid $points] x y
-set tap [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_ungated_tap $x $y]
-set tap_net [ulcl_tree_net clk_ungated_tap_net]
-[$tap findITerm Y] connect $tap_net
-foreach iterm $ungated { $iterm disconnect }
-ulcl_branch ungated $tap_net $x $y $ungated 3 32 4 $branch_masters $branch_spans
-lappend branch_roots [list ungated [$tap findITerm A] $ungated]
-
-# Macro branches, one for each group of nearby macros, ending on the macro gates
-# An ICGx1 takes 190 ps at SS to drive the 26 fF of an SRAM clock pin.
+# Macro gates: two buffer levels from the tap match the gate and two levels
+# of the flip-flops' branches
+set by_tile [dict create]
 foreach gate $macro_gates {
-  $gate swapMaster $strong_gate
+  $gate swapMaster $gate_master
+  lassign [ulcl_iterm_point [$gate findITerm CLK]] pin x y
+  dict lappend by_tile [ulcl_tile $x $y] [$gate findITerm CLK]
 }
-set points [lmap gate $macro_gates {ulcl_iterm_point [$gate findITerm CLK]}]
-set group_index 0
-foreach group [ulcl_split $points 4] {
-  set name macro$group_index
-  lassign [ulcl_centroid $group] x y
-  set tap [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_${name}_tap $x $y]
-  set tap_net [ulcl_tree_net clk_${name}_tap_net]
-  [$tap findITerm Y] connect $tap_net
-  set clock_pins [lmap point $group {lindex $point 0}]
+dict for {tile clock_pins} $by_tile {
   foreach iterm $clock_pins { $iterm disconnect }
-  ulcl_branch $name $tap_net $x $y $clock_pins 1 3 4 {BUFx16f_ASAP7_75t_L} {0}
+  lassign [dict get $taps $tile] tap_net tap_x tap_y
+  ulcl_branch "macro_tile$tile" $tap_net $tap_x $tap_y $clock_pins 2 1 [expr {int(ceil([llength $clock_pins] / 3.0))}] {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {0}
   set sram_pins [lmap iterm $clock_pins {
     set sram_pin NULL
     foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
@@ -305,8 +418,11 @@ foreach group [ulcl_split $points 4] {
     }
     set sram_pin
   }]
-  lappend branch_roots [list $name [$tap findITerm A] $sram_pins]
-  incr group_index
+  set middle_inputs {}
+  foreach inst $::ulcl_tree_cells {
+    if {[string match "clk_macro_tile${tile}_l2_*" [$inst getName]]} { lappend middle_inputs [$inst findITerm A] }
+  }
+  lappend branch_roots [list "macro_tile$tile" $middle_inputs $sram_pins]
 }
 
 # Forwarding gate beside the driver of its port
@@ -315,79 +431,28 @@ foreach iterm [[[$block findBTerm ctl_clk_out] getNet] getITerms] {
   if {[$iterm isOutputSignal]} { set port_driver $iterm }
 }
 if {$port_driver eq "NULL"} { error "ULCL clock tree: ctl_clk_out has no driver" }
-lassign [[$port_driver getInst] getLocation] x y
+set box [[lindex [[$block findBTerm ctl_clk_out] getBPins] 0] getBBox]
+set x [expr {([$box xMin] + [$box xMax]) / 2}]
+set y [expr {[$core yMin] + [[$forward_gate getMaster] getHeight]}]
+[$port_driver getInst] setLocation $x $y
 $forward_gate setLocation $x [expr {$y + 2 * [[$forward_gate getMaster] getHeight]}]
+[$forward_gate findITerm CLK] disconnect
+
+# Feed it through a buffer of its own from the tile's tap, as the ungated
+# flip-flops are fed, so that the port buffer stands for one leaf stage
+lassign [dict get $taps [ulcl_tile $x $y]] tap_net tap_x tap_y
+set feed [ulcl_tree_cell BUFx16f_ASAP7_75t_L clk_forward_buffer $x [expr {$y + 4 * [[$forward_gate getMaster] getHeight]}]]
+ulcl_connect $tap_net $tap_x $tap_y [$feed findITerm A] "clk_forward_feed"
+set net [ulcl_tree_net clk_forward_buffer_net]
+[$feed findITerm Y] connect $net
+[$forward_gate findITerm CLK] connect $net
 lappend branch_roots [list forward [$forward_gate findITerm CLK] [list "[[$port_driver getInst] getName]/[[$port_driver getMTerm] getName]"]]
-
-# Trunk: a root buffer at the clock port and a hub at the centroid of the sinks
-set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-set port_y [expr {[$box yMax] + 2 * $dbu}]
-set points {}
-foreach root $branch_roots {
-  foreach iterm [lindex $root 2] {
-    if {[string first / $iterm] < 0} { lappend points [ulcl_iterm_point $iterm] }
-  }
-}
-lassign [ulcl_centroid $points] hub_x hub_y
-set root [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_trunk_root $port_x $port_y]
-foreach iterm [$port_net getITerms] { $iterm disconnect }
-[$root findITerm A] connect $port_net
-
-# Repeat the trunk every 100 um on its way to the hub
-set length [expr {(abs($hub_x - $port_x) + abs($hub_y - $port_y)) / double($dbu)}]
-set repeaters [expr {int($length / 100)}]
-set driver $root
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set fraction [expr {double($index) / ($repeaters + 1)}]
-  set repeater [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_trunk_$index \
-    [expr {$port_x + $fraction * ($hub_x - $port_x)}] [expr {$port_y + $fraction * ($hub_y - $port_y)}]]
-  set net [ulcl_tree_net clk_trunk_${index}_net]
-  [$driver findITerm Y] connect $net
-  [$repeater findITerm A] connect $net
-  set driver $repeater
-}
-set hub [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_trunk_hub $hub_x $hub_y]
-set net [ulcl_tree_net clk_trunk_hub_input]
-[$driver findITerm Y] connect $net
-[$hub findITerm A] connect $net
-set hub_net [ulcl_tree_net clk_trunk_hub_net]
-[$hub findITerm Y] connect $hub_net
-
-# One feed buffer for each branch, at the hub, or at the root buffer for a
-# branch that the hub would reach only by a detour of 40 um or more (the far
-# macro groups). The hub and the root then drive short wires only.
-set root_net [[$root findITerm Y] getNet]
-set hub_length [expr {abs($hub_x - $port_x) + abs($hub_y - $port_y)}]
-foreach root $branch_roots {
-  lassign [ulcl_iterm_point [lindex $root 1]] pin x y
-  set direct [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  set via_hub [expr {$hub_length + abs($x - $hub_x) + abs($y - $hub_y)}]
-  if {$direct < $via_hub - 40 * $dbu} {
-    set feed_x $port_x
-    set feed_y $port_y
-    set feed_net $root_net
-  } else {
-    set feed_x $hub_x
-    set feed_y $hub_y
-    set feed_net $hub_net
-  }
-  set feed [ulcl_tree_cell BUFx16f_ASAP7_75t_L "clk_feed_[lindex $root 0]" $feed_x $feed_y]
-  [$feed findITerm A] connect $feed_net
-  set net [ulcl_tree_net "clk_feed_[lindex $root 0]_net"]
-  [$feed findITerm Y] connect $net
-  ulcl_connect $net $feed_x $feed_y [lindex $root 1] "clk_feed_[lindex $root 0]"
-  puts [format "ULCL clock tree: branch %s fed from the %s" [lindex $root 0] [expr {$feed_net eq $root_net ? "root" : "hub"}]]
-}
-puts [format "ULCL clock tree: trunk of %.0f um from the port to the hub at (%.1f, %.1f), %d repeaters" \
-  $length [expr {$hub_x / double($dbu)}] [expr {$hub_y / double($dbu)}] $repeaters]
 
 # Legalize the tree cells and connect their supplies
 global_connect
 detailed_placement
 
-# Pad the early branches at their roots to the latest branch's mean latency.
-# The forwarded clock is padded to the mean of the ctl_clk flops instead.
+# Balance on placement estimates at SS
 set_propagated_clock [all_clocks]
 
 proc ulcl_mean_latency {pins} {
@@ -408,55 +473,62 @@ proc ulcl_mean_latency {pins} {
   return [expr {$sum / $count}]
 }
 
-proc ulcl_pad {root_index name} {
-  set root_pin [lindex $::ulcl_branch_roots $root_index 1]
+proc ulcl_pad {root_pin name master} {
   lassign [ulcl_iterm_point $root_pin] pin x y
-  set pad [ulcl_tree_cell BUFx4_ASAP7_75t_L "clk_pad_${name}_[incr ::ulcl_tree_count]" $x $y]
+  set pad [ulcl_tree_cell $master "clk_pad_${name}_[incr ::ulcl_tree_count]" $x $y]
   set net [ulcl_tree_net "[$pad getName]_net"]
   set feed [$root_pin getNet]
   $root_pin disconnect
   [$pad findITerm A] connect $feed
   [$pad findITerm Y] connect $net
   $root_pin connect $net
-  lset ::ulcl_branch_roots $root_index 1 [$pad findITerm A]
+  return [$pad findITerm A]
 }
 
-# A BUFx4 pad adds about 27 ps at SS
-set ::ulcl_branch_roots $branch_roots
-set pads 0
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set means {}
-  foreach root $::ulcl_branch_roots {
-    dict set means [lindex $root 0] [ulcl_mean_latency [lindex $root 2]]
-  }
-  if {$round == 0} {
-    dict for {name mean} $means {
-      puts [format "ULCL clock tree: branch %-22s mean latency %.1f ps before padding" $name $mean]
-    }
-  }
-  if {$round == 3} break
-  set target 0.0
-  dict for {name mean} $means {
-    if {$name ne "forward" && $mean > $target} { set target $mean }
-  }
-  set added 0
-  set index 0
-  foreach root $::ulcl_branch_roots {
-    set name [lindex $root 0]
-    set goal [expr {$name eq "forward" ? [dict get $means clock_div_gate] : $target}]
-    set count [expr {int(round(($goal - [dict get $means $name]) / 27.0))}]
-    for {set pad 0} {$pad < $count} {incr pad} {
-      ulcl_pad $index $name
-      incr added
-    }
-    incr index
-  }
-  incr pads $added
-  if {$added == 0} break
+estimate_parasitics -placement
+set means [dict create]
+foreach root $branch_roots {
+  dict set means [lindex $root 0] [ulcl_mean_latency [lindex $root 2]]
 }
 dict for {name mean} $means {
-  puts [format "ULCL clock tree: branch %-22s mean latency %.1f ps" $name $mean]
+  puts [format "ULCL clock tree: branch %-26s mean latency %.1f ps" $name $mean]
+}
+
+# Pad every branch that is 18 ps or more ahead of the mean with one BUFx4,
+# about 27 ps. The forwarded clock is held to the divider branches' mean.
+proc ulcl_weighted_mean {means roots pattern exclude} {
+  set sum 0.0
+  set count 0
+  foreach root $roots {
+    set name [lindex $root 0]
+    if {![string match $pattern $name] || [string match $exclude $name]} continue
+    set weight [llength [lindex $root 2]]
+    set sum [expr {$sum + $weight * [dict get $means $name]}]
+    incr count $weight
+  }
+  return [expr {$sum / $count}]
+}
+set core_mean [ulcl_weighted_mean $means $branch_roots * {forward}]
+set ctl_mean [ulcl_weighted_mean $means $branch_roots clock_div_gate_* {}]
+puts [format "ULCL clock tree: mean latency %.1f ps, divider branches %.1f ps" $core_mean $ctl_mean]
+set pads 0
+foreach root $branch_roots {
+  lassign $root name root_pin
+  set goal [expr {$name eq "forward" ? $ctl_mean : $core_mean}]
+  if {$goal - [dict get $means $name] >= 18.0} {
+    foreach pin $root_pin {
+      ulcl_pad $pin $name BUFx4_ASAP7_75t_L
+      incr pads
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach root $branch_roots {
+  dict set means [lindex $root 0] [ulcl_mean_latency [lindex $root 2]]
+}
+dict for {name mean} $means {
+  puts [format "ULCL clock tree: branch %-26s mean latency %.1f ps after padding" $name $mean]
 }
 puts "ULCL clock tree: $pads pads, [llength $::ulcl_tree_cells] tree cells"
 unset_propagated_clock [all_clocks]

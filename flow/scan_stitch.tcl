@@ -164,12 +164,36 @@ dict for {chain members} $strips {
   set walk [concat [band_walk [lrange $members 0 [expr {$half - 1}]] $band_height 1] \
                    [band_walk [lrange $members $half end] $band_height 0]]
 
+  # Buffer scan_in beside its pin, so that the port drives one short wire
+  # and the chain's first hop gets a driver that hold repair can size.
+  # A buffer from an earlier run is reused.
   set scan_in [scan_port "scan_in\[$chain\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$scan_in getName]]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $port_net
   }
+  set buffer [$block findInst "scan_in_buffer_$chain"]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  }
+  foreach pin {A Y} {
+    if {[[$buffer findITerm $pin] getNet] ne "NULL"} {
+      [$buffer findITerm $pin] disconnect
+    }
+  }
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] connect $port_net
+  set net [$block findNet "scan_in_buffered_$chain"]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  }
+  [$buffer findITerm Y] connect $net
+  set core [$block getCoreArea]
+  $buffer setLocation [pin_x $scan_in] [$core yMin]
+  $buffer setPlacementStatus PLACED
   set previous_x [pin_x $scan_in]
   set previous_y 0
   set wire 0

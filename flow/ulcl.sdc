@@ -6,9 +6,10 @@ create_clock -name core_clk -period 1000 [get_ports core_clk]
 
 # ctl_clk
 # Generated on the divider's clock gate output, which passes every second core_clk pulse.
-set divider_gate [get_pins {u_clock_div.u_gate.u_icg/GCLK}]
-if {[llength $divider_gate] != 1} {
-  error "expected one divider clock gate, found [llength $divider_gate]"
+# The clock tree clones the gate once for each region of its flip-flops.
+set divider_gate [get_pins {u_clock_div.u_gate.u_icg*/GCLK}]
+if {[llength $divider_gate] < 1} {
+  error "no divider clock gate found"
 }
 create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} $divider_gate
 

@@ -4,6 +4,13 @@ set block [ord::get_db_block]
 set net [[$block findBTerm {scan_in[5]}] getNet]
 set flop NULL
 
+# Step over the scan input's port buffer
+foreach iterm [$net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+    set net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+
 # Follow the chain from its scan input
 for {set position 0} {$position < 100} {incr position} {
   set next NULL

@@ -143,16 +143,17 @@ proc ulcl_iterm_point {iterm} {
   return [list $iterm $x $y]
 }
 
-# Connect a load to a tree net, with a repeater every 90 um of distance from
-# the net's driver at (x, y), since longer clock wires lose their edge
-proc ulcl_connect {net x y iterm name} {
+# Connect a load to a tree net, with a repeater every 90 um (or the given
+# distance) from the net's driver at (x, y), since longer clock wires lose
+# their edge
+proc ulcl_connect {net x y iterm name {distance 90}} {
   lassign [ulcl_iterm_point $iterm] pin load_x load_y
   set length [expr {(abs($load_x - $x) + abs($load_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  set repeaters [expr {int($length / 90)}]
+  set repeaters [expr {int($length / $distance)}]
   for {set index 1} {$index <= $repeaters} {incr index} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
     set cell_name "${name}_rep$index"
-    set repeater [ulcl_tree_cell BUFx16f_ASAP7_75t_L $cell_name \
+    set repeater [ulcl_tree_cell BUFx16f_ASAP7_75t_SL $cell_name \
       [expr {$x + $fraction * ($load_x - $x)}] [expr {$y + $fraction * ($load_y - $y)}]]
     [$repeater findITerm A] connect $net
     set net [ulcl_tree_net "${cell_name}_net"]
@@ -259,10 +260,13 @@ proc ulcl_tile {x y} {
 }
 
 # Root buffer at the clock pin, trunk to the core's centre
+# The trunk and the H-tree are repeated every 150 um only, and every tree
+# buffer is SLVT. Both took about 70 ps off the latest sink at SS (trial
+# tree-7), for about 960 SLVT cells.
 set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set port_y [expr {[$box yMax] + 2 * $dbu}]
-set root [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_trunk_root $port_x $port_y]
+set root [ulcl_tree_cell BUFx24_ASAP7_75t_SL clk_trunk_root $port_x $port_y]
 foreach iterm [$port_net getITerms] { $iterm disconnect }
 [$root findITerm A] connect $port_net
 set root_net [ulcl_tree_net clk_trunk_root_net]
@@ -271,8 +275,8 @@ set root_net [ulcl_tree_net clk_trunk_root_net]
 lassign $::ulcl_core x0 y0 x1 y1
 set centre_x [expr {($x0 + $x1) / 2}]
 set centre_y [expr {($y0 + $y1) / 2}]
-set centre [ulcl_tree_cell BUFx24_ASAP7_75t_L clk_htree_0 $centre_x $centre_y]
-ulcl_connect $root_net $port_x $port_y [$centre findITerm A] clk_trunk
+set centre [ulcl_tree_cell BUFx24_ASAP7_75t_SL clk_htree_0 $centre_x $centre_y]
+ulcl_connect $root_net $port_x $port_y [$centre findITerm A] clk_trunk 150
 set centre_net [ulcl_tree_net clk_htree_0_net]
 [$centre findITerm Y] connect $centre_net
 
@@ -296,8 +300,8 @@ for {set level 1} {$level <= 4} {incr level} {
       set hx [expr {($hx0 + $hx1) / 2}]
       set hy [expr {($hy0 + $hy1) / 2}]
       set name "clk_htree_${path}$side"
-      set buffer [ulcl_tree_cell BUFx24_ASAP7_75t_L $name $hx $hy]
-      ulcl_connect $net $x $y [$buffer findITerm A] $name
+      set buffer [ulcl_tree_cell BUFx24_ASAP7_75t_SL $name $hx $hy]
+      ulcl_connect $net $x $y [$buffer findITerm A] $name 150
       set out [ulcl_tree_net "${name}_net"]
       [$buffer findITerm Y] connect $out
       lassign [ulcl_iterm_point [$buffer findITerm Y]] pin bx by
@@ -376,7 +380,7 @@ foreach gate $group_gates {
     lassign [dict get $taps $tile] tap_net tap_x tap_y
     ulcl_connect $tap_net $tap_x $tap_y [$instance findITerm CLK] "clk_${name}_${suffix}_feed"
     lassign [ulcl_iterm_point [$instance findITerm GCLK]] pin x y
-    ulcl_branch "${name}_$suffix" $gclk_net $x $y $sinks 2 32 [ulcl_middle_count $sinks] {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {40 60}
+    ulcl_branch "${name}_$suffix" $gclk_net $x $y $sinks 2 32 [ulcl_middle_count $sinks] {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {40 60}
     lappend branch_roots [list "${name}_$suffix" [$instance findITerm CLK] $sinks]
   }
 }
@@ -390,12 +394,12 @@ foreach iterm $ungated {
 }
 dict for {tile sinks} $by_tile {
   lassign [ulcl_centroid [lmap iterm $sinks {ulcl_iterm_point $iterm}]] x y
-  set buffer [ulcl_tree_cell BUFx16f_ASAP7_75t_L "clk_ungated_tile$tile" $x $y]
+  set buffer [ulcl_tree_cell BUFx16f_ASAP7_75t_SL "clk_ungated_tile$tile" $x $y]
   set net [ulcl_tree_net "clk_ungated_tile${tile}_net"]
   [$buffer findITerm Y] connect $net
   lassign [dict get $taps $tile] tap_net tap_x tap_y
   ulcl_connect $tap_net $tap_x $tap_y [$buffer findITerm A] "clk_ungated_tile${tile}_feed"
-  ulcl_branch "ungated_tile$tile" $net $x $y $sinks 2 32 [ulcl_middle_count $sinks] {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {40 60}
+  ulcl_branch "ungated_tile$tile" $net $x $y $sinks 2 32 [ulcl_middle_count $sinks] {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {40 60}
   lappend branch_roots [list "ungated_tile$tile" [$buffer findITerm A] $sinks]
 }
 
@@ -410,7 +414,7 @@ foreach gate $macro_gates {
 dict for {tile clock_pins} $by_tile {
   foreach iterm $clock_pins { $iterm disconnect }
   lassign [dict get $taps $tile] tap_net tap_x tap_y
-  ulcl_branch "macro_tile$tile" $tap_net $tap_x $tap_y $clock_pins 2 1 [expr {int(ceil([llength $clock_pins] / 3.0))}] {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {0}
+  ulcl_branch "macro_tile$tile" $tap_net $tap_x $tap_y $clock_pins 2 1 [expr {int(ceil([llength $clock_pins] / 3.0))}] {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {0}
   set sram_pins [lmap iterm $clock_pins {
     set sram_pin NULL
     foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
@@ -441,7 +445,7 @@ $forward_gate setLocation $x [expr {$y + 2 * [[$forward_gate getMaster] getHeigh
 # Feed it through a buffer of its own from the tile's tap, as the ungated
 # flip-flops are fed, so that the port buffer stands for one leaf stage
 lassign [dict get $taps [ulcl_tile $x $y]] tap_net tap_x tap_y
-set feed [ulcl_tree_cell BUFx16f_ASAP7_75t_L clk_forward_buffer $x [expr {$y + 4 * [[$forward_gate getMaster] getHeight]}]]
+set feed [ulcl_tree_cell BUFx16f_ASAP7_75t_SL clk_forward_buffer $x [expr {$y + 4 * [[$forward_gate getMaster] getHeight]}]]
 ulcl_connect $tap_net $tap_x $tap_y [$feed findITerm A] "clk_forward_feed"
 set net [ulcl_tree_net clk_forward_buffer_net]
 [$feed findITerm Y] connect $net

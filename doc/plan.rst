@@ -622,31 +622,31 @@ below each tap the gates and two buffer levels of that tile only. Every sink
 therefore sits behind the same number of stages, and no gate or buffer drives
 a wire that leaves its tile.
 
-The latency budget below is for the farthest tile, in the north-west corner,
-at SS on placement estimates with clock wires taken as M5. The figure per
-stage is the delay of the stage with its own wire, from trial tree-6 of the
-clock tree redesign (runs/tree.rst).
+The latency budget below follows the latest sink, at SS on placement
+estimates with clock wires taken as M5. The figure per stage is the delay of
+the stage with the wire that leads to it, from trial tree-7 of the clock tree
+redesign (runs/tree.rst).
 
 ======================================  ======  ========  ========
 Segment                                 Stages  Wire, um  ps (SS)
 ======================================  ======  ========  ========
-Pin and root buffer                     1       0         36
-Trunk to the core's centre              2       170       98
-H-tree to the tile tap                  5       265       216
-Clock gate, or a buffer in its place    1       < 90      45
-Middle and leaf buffers                 2       < 100     90
-Insertion delay, farthest sink          11      < 625     485
+Pin and root buffer                     1       0         32
+Trunk to the core's centre              2       170       88
+H-tree to the tile tap                  4       265       178
+Clock gate, or a buffer in its place    1       < 90      63
+Middle and leaf buffers                 2       < 100     86
+Insertion delay, latest sink            10      < 625     447
 ======================================  ======  ========  ========
 
-A stage costs 35 to 50 ps at SS with the wire it drives, so the eleven stages
-alone are over 350 ps. The farthest tap lies about 440 um of wire from the
-pin. On M5 that wire needs a repeater about every 100 um to keep its edge, so
-no arrangement of this pin and outline brings the farthest sink under about
-400 ps. The core insertion target of 350 ps and the control target of
-420 ps are out of reach, and are listed as open with the figure of the
-release run. Skew (80 ps), the port register window (50 ps around the mean)
-and the clock slew limit (60 ps at TT) are reached by balance, not by
-latency.
+A stage costs 30 to 65 ps at SS with its wire, so ten stages are well over
+350 ps. The farthest tap lies about 440 um of wire from the pin, and on M5
+that wire needs a repeater about every 150 um to keep its edge, so no
+arrangement of this pin and outline brings the latest sink near 350 ps. The
+core insertion target of 350 ps is out of reach, and the control target of
+420 ps is at the edge of reach (425.7 ps in the same trial). Both are listed
+with the figures of the release run. Skew (80 ps), the port register window
+(50 ps around the mean) and the clock slew limit (60 ps at TT) are reached
+by balance, not by latency.
 
 The tree is built by ``flow/clock_tree.tcl`` before the flow's clock tree
 step, which is then left with nothing to build. The script finds every object
@@ -656,9 +656,11 @@ by query, and builds the tree in this order:
   gates become ``ICGx8DC``, since an ``ICGx1`` takes about 190 ps at SS to
   drive the 26 fF of an SRAM clock pin.
 * A ``BUFx24`` root sits at the clock pin. The trunk runs to the core's
-  centre with a repeater every 90 um, and the H-tree splits the core four
+  centre with a repeater every 150 um, and the H-tree splits the core four
   times along its longer side, with a ``BUFx24`` at the centre of each half.
-  The 16 buffers of the last split are the tile taps.
+  The 16 buffers of the last split are the tile taps. Every tree buffer is
+  SLVT, which with the longer repeat distance took about 70 ps off the latest
+  sink.
 * Each group gate is cloned once for each tile that holds some of its
   flip-flops, and again for every 640 flip-flops in one tile. Each clone sits
   at the centroid of its flip-flops, takes the group's enable and scan
@@ -672,8 +674,12 @@ by query, and builds the tree in this order:
   with the same two levels below it.
 * The macro gates of each tile hang below two ``BUFx16f`` levels from the tap,
   which match the gate and middle level of the flip-flops' branches.
+* Every other tree wire longer than 90 um gets a ``BUFx16f`` repeater every
+  90 um.
 * The forwarding gate of ``ctl_clk_out`` and the port's buffer are moved to
-  the port, and the gate is fed from the tap of that tile.
+  the port, and the gate is fed through a ``BUFx16f`` of its own from the tap
+  of that tile, as the ungated flip-flops are. The port buffer then stands
+  for a leaf stage.
 * The branches are balanced at SS on placement estimates: a branch whose mean
   latency is 18 ps or more below the mean of all core sinks gets one ``BUFx4``
   pad, about 30 ps, at its root. No branch takes more than one pad, and the

@@ -282,3 +282,13 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after detailed routing; sign-off drc passes
      - 13,742 logic cells and 51,055 macros
      - `grid-1 <grid-1.rst>`_
+   * - tree-1 to tree-11
+     - 7b1c6b0 placement; trees of 7449f1d and 2c6f6b1
+     - clock tree stage only, no repair, placement estimates
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - as the placement
+     - `tree <tree.rst>`_

@@ -27,6 +27,7 @@ module ingress (
 );
 
   logic         held;
+  logic         recapture;
   logic [511:0] beat0;
   logic [511:0] beat1;
   logic [10:0]  held_ctx;
@@ -62,20 +63,32 @@ module ingress (
   always_ff @(posedge clk_free) begin
     if (rst) begin
       held <= 1'b0;
+      recapture <= 1'b0;
     end else begin
       held <= held_next;
+      recapture <= take & held & ~hdr_in_last;
     end
   end
 
-  // Capture beats, context and metadata
-  // Beat 1 is registered on every edge without an enable. Its contents are
-  // used only in the cycle after the edge that completes a header, which
-  // keeps the late hdr_in_valid off 512 enable loads.
+  // Capture context and metadata of beat 0
   always_ff @(posedge clk_free) begin
     if (capture_beat0) begin
-      beat0 <= hdr_in_data;
       held_ctx <= hdr_in_ctx;
       held_meta <= hdr_in_meta;
+    end
+  end
+
+  // Capture beats
+  // Neither beat register waits for hdr_in_valid, which would put a late input
+  // on 512 enable loads. Beat 0 follows the input while none is held, and
+  // beat 1 on every edge. A beat 0 that arrives in the beat 1 position is
+  // copied over from beat 1 on the next edge, which is still before its
+  // header can complete. Both registers are read only after that edge.
+  always_ff @(posedge clk_free) begin
+    if (recapture) begin
+      beat0 <= beat1;
+    end else if (!held) begin
+      beat0 <= hdr_in_data;
     end
   end
 

@@ -101,6 +101,17 @@ Changes after the freeze, each with its reason:
   outputs and 242 registers differed on route-1's clock tree database). The
   check passes on route-3.
 
+- Commit (this change) captures the ingress beat 0 register without
+  `hdr_in_valid` and `hdr_in_last` in its enable. It follows the input while
+  no beat 0 is held, and a beat 0 that arrives in the beat 1 position is
+  copied over from beat 1 one edge later, before its header can complete.
+  The reports called for it: after the clock tree of commit 2c6f6b1 and the
+  flow's repair, every setup miss at SS but 29 was `hdr_in_valid` into the
+  512 enable loads of `u_ingress.beat0` (450 endpoints, worst -49.9 ps on
+  placement estimates), as in clean-1 and clean-2. Latency stays at 18
+  cycles, and the whole bench passes; the `framing` run fails when the copy
+  is removed.
+
 Still called for by the reports:
 
 - Register `hdr_out_ready` before its fan-out into the rewrite lane selects
@@ -205,6 +216,32 @@ writes the flow variant `eco`, whose final report and GDS the flow then
 makes. A step is redone when the content of its inputs changed. In clean-2
 the repair steps took about 12 minutes, detailed routing 28 and the final
 report and GDS 6.
+
+    make views
+    make check-views
+
+`make views` writes the hand-off views of the final database into
+build/ulcl/views/ (scripts/views.sh), and manifest.txt there lists each file
+with its size, checksum and sources. You get the GDS with fill, the abstract
+LEF, a timing model of the functional mode at SS, TT and FF, the netlist
+without the physical-only cells (fill, taps, decaps) and with them and their
+supplies, the extraction under each corner's name, and the SDC of both modes
+as the timer wrote it. The abstract has the pins as placed, VDD and VSS on
+M9, and obstructions over the whole block on M1 to M8, since the block's own
+straps run on M8. Each timing model is written in an OpenROAD session of its
+own from the extraction and the functional constraints without
+`set_driving_cell`, because `write_timing_model` would count that driver into
+every arc. The SRAM views are typical only, so the SS and FF models are
+estimates. The kit has one set of RC rules, which the final report extracts
+with once, so the three SPEF files hold the same extraction. `make
+check-views` reads each view back and fails on any view it cannot read: the
+abstract against the database's pins (names, layers, sides and centres), the
+models for the header arcs against `core_clk` and the AXI4-Lite arcs against
+`ctl_clk_out`, both netlists linked without an unresolved cell, both SDC files
+on the netlist, and each SPEF annotated with no driver left out. `make
+check-views-cases` shows each read-back failing on a bad copy of its view,
+made at run time by tests/cases/views_*.awk. `make pin-table` writes
+build/ulcl/pin_table.txt, every block pin with its edge, layer and centre.
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.

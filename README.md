@@ -101,7 +101,7 @@ Changes after the freeze, each with its reason:
   outputs and 242 registers differed on route-1's clock tree database). The
   check passes on route-3.
 
-- Commit (this change) captures the ingress beat 0 register without
+- Commit 5eb23f3 captures the ingress beat 0 register without
   `hdr_in_valid` and `hdr_in_last` in its enable. It follows the input while
   no beat 0 is held, and a beat 0 that arrives in the beat 1 position is
   copied over from beat 1 one edge later, before its header can complete.

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: eco final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: views check-views check-views-cases pin-table eco final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
@@ -39,7 +39,7 @@ ci:
 # project's own checks on the final database. Every step runs, so that one failure
 # does not hide the others, and the target fails if any of them failed.
 signoff:
-	$(MAKE) -k CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) final-db signoff-run scan-shift-final design-figures clock-report idle-power fourstate picture-final
+	$(MAKE) -k CLOCK_ODB=$(FINAL) CLOCK_SPEF=$(FINAL_SPEF) final-db signoff-run views check-views scan-shift-final design-figures clock-report idle-power fourstate picture-final
 
 # The bench with its mutants, in a folder of its own
 bench:
@@ -188,6 +188,39 @@ check-design-figures-cases: $(PLACED)
 		env FIGURES_ODB=$(PLACED) FIGURES_REPORT=$(WORK_HOME)/design_figures_slvt_case.txt FIGURES_CASE=tests/cases/figures_slvt_swap.tcl $(FIGURES)
 	scripts/expect_failure.sh "design_figures: FAIL hold_buffer_share" \
 		env FIGURES_ODB=$(PLACED) FIGURES_REPORT=$(WORK_HOME)/design_figures_hold_case.txt FIGURES_CASE=tests/cases/figures_hold_rename.tcl $(FIGURES)
+
+VIEWS_DIR ?= $(WORK_HOME)/views
+
+# Hand-off views of the final database: GDS, abstract, timing models at SS,
+# TT and FF, netlists, extraction and the constraints of both modes
+views: final-db
+	VIEWS_OUT=$(VIEWS_DIR) scripts/views.sh $(FINAL) --spef $(FINAL_SPEF) --gds $(GDS)
+
+# Read every view back
+check-views:
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_check scripts/views_check.sh $(VIEWS_DIR) $(FINAL)
+
+# Each read-back must reject a bad copy of its view, made at run time by tests/cases/views_*.awk
+VIEWS_CASE = VIEWS_CHECK_CORNERS=SS scripts/expect_failure.sh
+
+check-views-cases:
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_case_files $(VIEWS_CASE) "views_check: files: ulcl.lef differs from the manifest" \
+		scripts/views_check.sh $(VIEWS_DIR) $(FINAL) --only files --case tests/cases/views_files_truncated.awk
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_case_lef $(VIEWS_CASE) "views_check: lef: pin hdr_in_valid on the east side, database west" \
+		scripts/views_check.sh $(VIEWS_DIR) $(FINAL) --only lef --case tests/cases/views_lef_pin_moved.awk
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_case_liberty $(VIEWS_CASE) "views_check: liberty SS: hdr_in_valid has no setup arc from core_clk" \
+		scripts/views_check.sh $(VIEWS_DIR) $(FINAL) --only liberty --case tests/cases/views_liberty_arcs_stripped.awk
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_case_netlist $(VIEWS_CASE) "module NOSUCHCELL_ASAP7_75t_R not found" \
+		scripts/views_check.sh $(VIEWS_DIR) $(FINAL) --only netlist --case tests/cases/views_netlist_unknown_cell.awk
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_case_sdc $(VIEWS_CASE) "NOSUCHPIN' not found" \
+		scripts/views_check.sh $(VIEWS_DIR) $(FINAL) --only sdc --case tests/cases/views_sdc_unknown_pin.awk
+	VIEWS_CHECK_OUT=$(WORK_HOME)/views_case_spef $(VIEWS_CASE) "views_check: spef SS: 1 unannotated drivers" \
+		scripts/views_check.sh $(VIEWS_DIR) $(FINAL) --only spef --case tests/cases/views_spef_net_dropped.awk
+
+# Table of the block pins, edge by edge
+pin-table: final-db
+	PIN_TABLE_ODB=$(FINAL) PIN_TABLE_OUT=$(WORK_HOME)/pin_table.txt \
+		$(OPENROAD) -no_init -no_splash -exit -threads 4 scripts/pin_table.tcl
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -54,15 +54,14 @@ if {$status} {
   stop "annotation not reported ($message)"
 }
 set counts [dict create]
-set listed 0
+set listed [dict create]
+set kind ""
 foreach line [split $report \n] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
     dict set counts $kind $count
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
-    incr listed
-    if {$listed <= 10} {
-      lappend failures "driver $pin not annotated"
-    }
+    dict set listed $kind {}
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    dict lappend listed $kind $pin
   } elseif {[string trim $line] ne ""} {
     stop "unparsed annotation report line '$line'"
   }
@@ -71,11 +70,55 @@ foreach kind {unannotated {partially unannotated}} {
   if {![dict exists $counts $kind]} {
     stop "no count of $kind drivers in the annotation report"
   }
-  if {[dict get $counts $kind] > 0} {
-    lappend failures "[dict get $counts $kind] $kind drivers"
+  if {[llength [dict get $listed $kind]] != [dict get $counts $kind]} {
+    stop "the report counts [dict get $counts $kind] $kind drivers and lists [llength [dict get $listed $kind]]"
   }
 }
-puts "views_check: spef $corner [dict get $counts unannotated] unannotated and [dict get $counts {partially unannotated}] partially unannotated drivers"
+
+# Pass over drivers that reach no load, since no wire is routed there
+proc load_count {name} {
+  if {[string first / $name] < 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [[get_pins $name] net]
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} {
+      incr loads
+    }
+  }
+  $iterator finish
+  return $loads
+}
+set missing 0
+set unloaded 0
+foreach pin [dict get $listed unannotated] {
+  if {[load_count $pin] == 0} {
+    incr unloaded
+    puts "views_check: spef $corner driver $pin reaches no load, so it has no parasitics"
+  } else {
+    incr missing
+    if {$missing <= 10} {
+      lappend failures "driver $pin not annotated"
+    }
+  }
+}
+if {$missing > 0} {
+  lappend failures "$missing unannotated drivers"
+}
+set partial [dict get $counts {partially unannotated}]
+foreach pin [lrange [dict get $listed {partially unannotated}] 0 9] {
+  lappend failures "driver $pin partially annotated"
+}
+if {$partial > 0} {
+  lappend failures "$partial partially unannotated drivers"
+}
+puts "views_check: spef $corner $missing unannotated drivers with loads, $unloaded without, $partial partially unannotated"
 
 # Verdict
 if {[llength $failures] == 0} {

@@ -238,10 +238,27 @@ check-views` reads each view back and fails on any view it cannot read: the
 abstract against the database's pins (names, layers, sides and centres), the
 models for the header arcs against `core_clk` and the AXI4-Lite arcs against
 `ctl_clk_out`, both netlists linked without an unresolved cell, both SDC files
-on the netlist, and each SPEF annotated with no driver left out. `make
-check-views-cases` shows each read-back failing on a bad copy of its view,
-made at run time by tests/cases/views_*.awk. `make pin-table` writes
-build/ulcl/pin_table.txt, every block pin with its edge, layer and centre.
+on the netlist, and each SPEF annotated on every driver that reaches a
+load. A driver without a load has no wire to extract, so it is listed and
+passed over. `make check-views-cases` shows each read-back failing on a bad
+copy of its view, made at run time by tests/cases/views_*.awk. `make
+pin-table` writes build/ulcl/pin_table.txt, every block pin with its edge,
+layer and centre.
+
+The scripts were run on the flow's own routed database (`VARIANT=base`) of
+commit 42fdc27, not on the ECO's. Writing the views took 4.6 minutes on 4
+threads, the read-back 1.9 and the bad copies 1.1. The manifest check,
+which covers the GDS, and the abstract, netlist, SDC and SPEF read-backs
+pass there. The SPEF leaves eight drivers without a load: the unused
+address bits 1 and 0 of `s_axi_awaddr` and `s_axi_araddr`, three H-tree
+buffers (`clk_htree_00000`, `clk_htree_00010`, `clk_htree_00100`) and one
+placement buffer (`place21944`). The Liberty
+read-back fails at every corner. `write_timing_model` relates an arc only to
+a clock that is defined on a block port, and `ctl_clk` is generated on the
+divider's clock gate inside the block, so the models have no AXI4-Lite input
+arcs, the AXI4-Lite outputs have only the path from the `core_clk` reset
+register, and `ctl_clk_out` has only an arc to itself. The header arcs are
+complete.
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.

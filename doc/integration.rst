@@ -208,6 +208,38 @@ SPEF         extracted parasitics, one file per corner
 SDC          the block constraints, one file per mode (``func``, ``shift``)
 ===========  ==================================================================
 
+The Liberty models give every AXI4-Lite arc against ``core_clk``: setup and
+hold at the inputs, clock to output at the outputs. This is a limit of the
+tool's model writer (``write_timing_model`` in OpenSTA), which relates model
+arcs only to clocks defined on input ports of the block. ``ctl_clk`` is
+generated inside the block on the divider's clock gate, so the models are
+written with ``ctl_clk`` and ``ctl_clk_out`` replaced by ``core_clk`` and with
+the AXI4-Lite budgets of the functional mode kept. The AXI4-Lite master still
+runs on ``ctl_clk_out``.
+
+In the models ``ctl_clk_out`` is an output with an arc from ``core_clk``
+(396 ps to its rising edge at SS with a 5.76 fF load), not a
+clock. You must define it as a generated clock at
+the block pin, divided by 2 from ``core_clk`` with edges 1, 2 and 5, and time
+the AXI4-Lite paths over two ``core_clk`` cycles. The block samples its
+AXI4-Lite inputs and launches its outputs only on the ``core_clk`` edges at
+which ``ctl_clk_out`` rises, while the model's arcs hold at every
+``core_clk`` edge. Without the multicycle paths the timer checks a transfer
+from the master against the ``core_clk`` edge 1.0 ns after its launch instead
+of 2.0 ns. For an instance ``u_ulcl`` and a top-level clock ``core_clk``:
+
+.. code-block:: tcl
+
+   create_generated_clock -name ctl_clk_out -source [get_pins u_ulcl/core_clk] \
+     -edges {1 2 5} [get_pins u_ulcl/ctl_clk_out]
+   set_multicycle_path -setup -end 2 -from [get_clocks ctl_clk_out] -to [get_clocks core_clk]
+   set_multicycle_path -hold -end 1 -from [get_clocks ctl_clk_out] -to [get_clocks core_clk]
+   set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks ctl_clk_out]
+   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks ctl_clk_out]
+
+If other paths cross between the two clocks at your level, limit these
+multicycle paths to the block's ``s_axi_*`` and ``ctl_rst_out_n`` pins.
+
 The routed database with the scripts that rebuild it, the pin table, the clock
 arrivals and the power figures below complete the hand-off. Scan has 16 chains
 on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched after placement and

@@ -109,20 +109,44 @@ for mode in $modes; do
   stamp "$work/ulcl_$mode.sdc" "$out/ulcl_$mode.sdc" "# " ", flow/ulcl_$mode.sdc as the timer read it" "$odb"
 done
 
-# Remove the port driver from the functional constraints for the models
+# Derive the model constraints from the functional ones
 # write_timing_model counts an input's driving cell into every arc, and the
-# top level has its own driver there.
+# top level has its own driver there, so set_driving_cell is removed.
+# The model writer relates arcs only to clocks defined on block ports, so the
+# generated clocks ctl_clk (inside the block) and ctl_clk_out are removed and
+# the AXI4-Lite ports keep their budgets against core_clk on every second edge.
+# The setup false path from core_clk is removed with them, because every
+# AXI4-Lite register is on core_clk here and it would cut their paths too.
 model_sdc=$work/model_sdc
 mkdir -p "$model_sdc"
-removed=0
-for file in ulcl.sdc ulcl_func.sdc; do
-  count=$(grep -c '^[[:space:]]*set_driving_cell' "$root/flow/$file")
-  removed=$((removed + count))
-  grep -v '^[[:space:]]*set_driving_cell' "$root/flow/$file" > "$model_sdc/$file"
-done
-[ "$removed" -eq 1 ] || fail "expected one set_driving_cell in the functional constraints, found $removed"
-! grep -q 'set_driving_cell' "$model_sdc"/*.sdc || fail "set_driving_cell left in $model_sdc"
-echo "views: functional constraints without set_driving_cell in $model_sdc"
+drivers=$(cat "$root/flow/ulcl.sdc" "$root/flow/ulcl_func.sdc" | grep -c '^[[:space:]]*set_driving_cell')
+[ "$drivers" -eq 1 ] || fail "expected one set_driving_cell in the functional constraints, found $drivers"
+grep -v '^[[:space:]]*set_driving_cell' "$root/flow/ulcl_func.sdc" > "$model_sdc/ulcl_func.sdc"
+awk '
+  /^[[:space:]]*set_driving_cell/ { next }
+  /^create_generated_clock -name ctl_clk(_out)? / { next }
+  /^set_false_path -setup -from \[get_clocks core_clk\]/ { cut = 1 }
+  cut { cut = /\\$/; next }
+  { sub(/\[at_mean_arrival ctl_clk\]/, "[at_mean_arrival core_clk]") }
+  { sub(/-clock ctl_clk_out /, "-clock core_clk -reference_pin [get_ports ctl_clk_out] ") }
+  { print }
+' "$root/flow/ulcl.sdc" > "$model_sdc/ulcl.sdc" || fail "model constraints not derived"
+cat >> "$model_sdc/ulcl.sdc" <<'EOF'
+
+# AXI4-Lite on every second core_clk edge
+set axi_outputs_and_reset [concat $axi_outputs [get_ports ctl_rst_out_n]]
+set_multicycle_path -setup 2 -from $axi_inputs
+set_multicycle_path -hold 1 -from $axi_inputs
+set_multicycle_path -setup 2 -to $axi_outputs_and_reset
+set_multicycle_path -hold 1 -to $axi_outputs_and_reset
+EOF
+
+# Check that no constraint names the removed clocks
+left=$(grep -E 'set_driving_cell|create_generated_clock|set_false_path|ctl_clk\]|-clock ctl_clk' "$model_sdc"/*.sdc)
+[ -z "$left" ] || fail "model constraints still hold: $left"
+moved=$(grep -c -- '-clock core_clk -reference_pin \[get_ports ctl_clk_out\]' "$model_sdc/ulcl.sdc")
+[ "$moved" -eq 4 ] || fail "expected 4 AXI4-Lite delays moved to core_clk, found $moved"
+echo "views: model constraints in $model_sdc, AXI4-Lite against core_clk"
 
 # Write one timing model a corner, each in a session of its own
 for corner in $corners; do

@@ -65,9 +65,15 @@ foreach arc_set [$cell timing_arc_sets] {
 puts "views_check: liberty $corner [dict size $arcs] arcs"
 
 # Check that each port of a group has each role against its clock
-# Bits 1 and 0 of the length change are tied low, because it counts whole
-# 4-byte words, so no arc reaches them.
-set tied_ports {hdr_out_delta[1] hdr_out_delta[0]}
+# No arc reaches these ports, so they are passed over. Bits 1 and 0 of the
+# length change are tied low because it counts whole 4-byte words, the
+# AXI4-Lite responses are always OKAY, and the registers are word aligned, so
+# address bits 1 and 0 are not used.
+set tied_ports {
+  hdr_out_delta[1] hdr_out_delta[0]
+  s_axi_bresp[1] s_axi_bresp[0] s_axi_rresp[1] s_axi_rresp[0]
+  s_axi_awaddr[1] s_axi_awaddr[0] s_axi_araddr[1] s_axi_araddr[0]
+}
 proc expect_arcs {label pattern direction clock roles} {
   global arcs rtl_ports failures corner tied_ports
   set ports {}
@@ -102,8 +108,12 @@ expect_arcs "header inputs" hdr_in_* input core_clk {setup hold}
 expect_arcs "header ready in" hdr_out_ready input core_clk {setup hold}
 expect_arcs "header outputs" hdr_out_* output core_clk {{Reg Clk to Q}}
 expect_arcs "header ready out" hdr_in_ready output core_clk {{Reg Clk to Q}}
-expect_arcs "AXI inputs" s_axi_* input ctl_clk_out {setup hold}
-expect_arcs "AXI outputs" s_axi_* output ctl_clk_out {{Reg Clk to Q}}
+
+# Check the AXI4-Lite arcs against core_clk
+# The model writer relates arcs only to clocks on block ports, so the models
+# are written with ctl_clk and ctl_clk_out replaced by core_clk.
+expect_arcs "AXI inputs" s_axi_* input core_clk {setup hold}
+expect_arcs "AXI outputs" s_axi_* output core_clk {{Reg Clk to Q}}
 
 # Check the forwarded clock
 set forwarded 0

@@ -229,36 +229,53 @@ supplies, the extraction under each corner's name, and the SDC of both modes
 as the timer wrote it. The abstract has the pins as placed, VDD and VSS on
 M9, and obstructions over the whole block on M1 to M8, since the block's own
 straps run on M8. Each timing model is written in an OpenROAD session of its
-own from the extraction and the functional constraints without
+own from the extraction and from model constraints that scripts/views.sh
+derives from the functional ones at run time. They leave out
 `set_driving_cell`, because `write_timing_model` would count that driver into
-every arc. The SRAM views are typical only, so the SS and FF models are
-estimates. The kit has one set of RC rules, which the final report extracts
+every arc. They also replace the generated clocks `ctl_clk` and `ctl_clk_out`
+by `core_clk`, with the AXI4-Lite budgets kept as two-cycle paths (a setup
+multicycle of 2 and a hold multicycle of 1), because the timer writes model
+arcs only against clocks defined on input ports. This is a limit of the
+tool's model writer. The models therefore give the AXI4-Lite setup, hold and
+clock-to-output arcs against `core_clk`, and `ctl_clk_out` as an output with
+an arc from `core_clk` (396 ps to its rising edge at SS and 5.76 fF). At the
+top level you must define `ctl_clk_out` as a generated clock at the block
+pin, divided by 2 from `core_clk` with edges 1, 2 and 5, and time the
+AXI4-Lite paths over two `core_clk` cycles, as the integration notes show
+(section Hand-off views). The SRAM views are typical only, so the SS and FF
+models are estimates. The kit has one set of RC rules, which the final report extracts
 with once, so the three SPEF files hold the same extraction. `make
 check-views` reads each view back and fails on any view it cannot read: the
 abstract against the database's pins (names, layers, sides and centres), the
-models for the header arcs against `core_clk` and the AXI4-Lite arcs against
-`ctl_clk_out`, both netlists linked without an unresolved cell, both SDC files
-on the netlist, and each SPEF annotated on every driver that reaches a
+models for the header and AXI4-Lite arcs against `core_clk` and for the arc
+from `core_clk` to `ctl_clk_out`, both netlists linked without an
+unresolved cell, both SDC files on the netlist, and each SPEF annotated on every driver that reaches a
 load. A driver without a load has no wire to extract, so it is listed and
 passed over. `make check-views-cases` shows each read-back failing on a bad
 copy of its view, made at run time by tests/cases/views_*.awk. `make
 pin-table` writes build/ulcl/pin_table.txt, every block pin with its edge,
 layer and centre.
 
-The scripts were run on the flow's own routed database (`VARIANT=base`) of
-commit 42fdc27, not on the ECO's. Writing the views took 4.6 minutes on 4
-threads, the read-back 1.9 and the bad copies 1.1. The manifest check,
-which covers the GDS, and the abstract, netlist, SDC and SPEF read-backs
-pass there. The SPEF leaves eight drivers without a load: the unused
-address bits 1 and 0 of `s_axi_awaddr` and `s_axi_araddr`, three H-tree
-buffers (`clk_htree_00000`, `clk_htree_00010`, `clk_htree_00100`) and one
-placement buffer (`place21944`). The Liberty
-read-back fails at every corner. `write_timing_model` relates an arc only to
-a clock that is defined on a block port, and `ctl_clk` is generated on the
-divider's clock gate inside the block, so the models have no AXI4-Lite input
-arcs, the AXI4-Lite outputs have only the path from the `core_clk` reset
-register, and `ctl_clk_out` has only an arc to itself. The header arcs are
-complete.
+The scripts were run on the ECO's routed database (`VARIANT=eco`, with its
+extraction and GDS) of commit 42fdc27. Writing the views took 5.9 minutes on 3 cores, the read-back 2.1 and the bad
+copies 1.1. Every read-back passes there (`views_check: PASS (files lef
+liberty netlist sdc spef)`), and each of the six bad copies is rejected. At
+every corner the model has 1,867 arcs, and the read-back finds no arc missing
+for the 61 AXI4-Lite inputs and 37 outputs that an arc reaches. No arc reaches
+the responses (always OKAY), address bits 1 and 0 (unused) or bits 1 and 0 of
+`hdr_out_delta` (tied low), so the check passes over those ports. The SPEF
+leaves eight drivers without a load: the unused address bits 1 and 0 of
+`s_axi_awaddr` and `s_axi_araddr`, three H-tree buffers (`clk_htree_00000`,
+`clk_htree_00010`, `clk_htree_00100`) and one placement buffer
+(`place21944`). The models were not tried in a top-level timing run.
+
+| Liberty read-back | Before (`VARIANT=base`) | After (`VARIANT=eco`) |
+|---|---|---|
+| Header arcs | complete | complete |
+| AXI4-Lite input setup and hold | none | every port against `core_clk` |
+| AXI4-Lite clock to output | only from the `core_clk` reset register | every port against `core_clk` |
+| `ctl_clk_out` | an arc to itself only | from `core_clk`, 396 ps rising at SS |
+| Verdict at SS, TT and FF | FAIL | PASS |
 
 Results go to `build/`, which is meant to be a link to a folder outside the
 repository (for example under /var/cache) and starts empty on a new machine.

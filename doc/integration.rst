@@ -218,10 +218,10 @@ the AXI4-Lite budgets of the functional mode kept. The AXI4-Lite master still
 runs on ``ctl_clk_out``.
 
 In the models ``ctl_clk_out`` is an output with an arc from ``core_clk``
-(396 ps to its rising edge at SS with a 5.76 fF load), not a
-clock. You must define it as a generated clock at
-the block pin, divided by 2 from ``core_clk`` with edges 1, 2 and 5, and time
-the AXI4-Lite paths over two ``core_clk`` cycles. The block samples its
+(396 ps to its rising edge at SS with a 5.76 fF load), not a clock. You must
+define it as a generated clock at the block pin, divided by 2 from
+``core_clk`` with edges 1, 2 and 5, and time the AXI4-Lite paths over two
+``core_clk`` cycles. The block samples its
 AXI4-Lite inputs and launches its outputs only on the ``core_clk`` edges at
 which ``ctl_clk_out`` rises, while the model's arcs hold at every
 ``core_clk`` edge. Without the multicycle paths the timer checks a transfer

@@ -130,13 +130,15 @@ closed, no test or run shows it yet.
        A 460 um trunk (about 200 ps), a leaf tree (about 120 ps) and two
        gates (about 60 ps each) reach 415 to 465 ps against 350 ps.
      - medium
-     - No path passes more than one gate. A designed tree with a repeated
-       trunk, a feed and padding for each branch, balanced and measured at
-       SS. The trunk routes on M4 and above without the double-width rule,
-       because the router dropped that rule net by net (run route-1).
+     - No path passes more than one gate. A designed tree: an H-tree from
+       the core's centre to 16 tile taps, with each group gate cloned for
+       every tile of its flip-flops, balanced and measured at SS. The clock
+       nets route on M4 and above without a wide rule, because the router
+       dropped such rules net by net (run route-1).
      - Not closed. The RTL and the designed tree put at most one gate on
-       any path, but in the clock report of run clean-2 insertion at SS is
-       607.6 ps at the latest sink (mean 438.1 ps) against 350 ps.
+       any path, but in the clock report of run release-1.0 insertion at SS
+       is 573.2 ps at the latest sink (mean 421.6 ps) against 350 ps, and
+       the plan's latency budget puts 350 ps out of reach.
    * - DR-11
      - A header grows by d = +28 bytes. The last 28 bytes of the input window
        no longer fit in the 128-byte output, and a downstream unit that
@@ -198,9 +200,10 @@ closed, no test or run shows it yet.
      - medium
      - Branch budget of 170 ps trunk, 60 ps gate and 120 ps leaf. Ungated
        branches get a delay in place of the gate.
-     - Not closed. In run clean-2 every branch mean lies between 423.6 and
-       446.4 ps after padding, but skew at SS is 222.1 ps against 80 ps
-       (clock report).
+     - Not closed. At the clock tree stage the tree of commit 2c6f6b1 has
+       58.4 ps of skew on placement estimates (trial tree-7), but in run
+       release-1.0 skew at SS is 218.3 ps against 80 ps, from one tap whose
+       routed net detours (clock report, runs/release-1.0.rst).
    * - DR-18
      - A register stage added in ``extract`` to close timing moves the trie
        level 0 read from odd E5 to even E6, the edge on which the table port
@@ -274,9 +277,9 @@ closed, no test or run shows it yet.
      - The gate is a ``ctl_clk`` register that falls on the first
        ``ctl_clk`` edge that sees a reset request. The control registers take
        the reset one ``ctl_clk`` edge later.
-     - Not shown closed. Run place-1 had the fix in place. In run clean-2
-       output setup at SS misses on 2 of 606 output endpoints, the worst
-       on ``hdr_out_meta[5]``, and the record does not name the other.
+     - Closed for the outputs. In run release-1.0 every AXI4-Lite ready and
+       valid output meets setup at SS (``s_axi_wready`` with 228 ps to spare,
+       the least of the five), and so do the ``hdr_out_*`` outputs.
    * - DR-26
      - At power-up the block is held in core reset while ``ctl_clk`` is
        stopped, so the ``ctl_clk`` registers behind the AXI4-Lite ready and

@@ -52,7 +52,8 @@ Pin order
 
 The pin order below is offered to the chip top and has not yet been accepted.
 The exact coordinates of every pin are in the pin table delivered with the
-block, which is written from the database of the release run. Both header
+block (``make pin-table``, committed as doc/pin_table.txt from the ECO database
+of run release-1.0). Both header
 edges have the same order from south to north, so session lookup and egress
 can route to the block without crossings:
 
@@ -104,9 +105,9 @@ re-time the bus on ``core_clk``. The master may use 1,000 ps from a
 ``ctl_clk_out`` edge at the pin to deliver an input to the block pin, and the
 block delivers its outputs within 1,000 ps of that edge.
 
-In run clean-2 ``ctl_clk_out`` leaves its pin 430.8 ps after ``core_clk`` at
-SS (323.1 ps at TT, 262.0 ps at FF), and the ``ctl_clk`` registers are clocked
-at 440.1 ps on average at SS.
+In run release-1.0 ``ctl_clk_out`` leaves its pin 410.1 ps after ``core_clk``
+at SS (329.3 ps at TT, 286.6 ps at FF), and the ``ctl_clk`` registers are
+clocked at 432.0 ps on average at SS.
 
 ``ctl_clk_out`` stops while a core reset is in effect and restarts two
 ``core_clk`` edges after the reset ends. In the ``shift`` mode ``scan_en``
@@ -159,7 +160,7 @@ Power
 =====
 
 The block power pins, VDD and VSS, are the block's M9 straps (20 of each in
-run grid-1). Connect them from the top-level mesh over the whole block, not at
+run release-1.0). Connect them from the top-level mesh over the whole block, not at
 its edges only, because the block's IR drop is judged with every M9 pin held
 at the supply.
 
@@ -182,9 +183,10 @@ M5 over SRAMs   0.12        0.072         5.4         macro grid from the SRAMs'
 The specification limits static IR drop to 3% per rail, and the drop of the
 top-level grid adds to the drop inside the block. The block is planned to take
 at most 2% from its M9 pins to the farthest cell, which leaves 1% for the
-top-level grid from the supply to those pins. The last measured block drop is
-1.98% on VDD and 1.97% on VSS (run grid-1, the flow's database before the
-ECO). The IR
+top-level grid from the supply to those pins. The block drop in run release-1.0 is 1.93% on VDD and 2.09% on VSS, on the
+ECO's database with the workload's activity. VSS is 0.09% over the 2% planned
+for the block, so the top-level grid must keep its own share of the VSS drop
+to 0.91%. The IR
 assumption for the macros is 5 mW for each ``fakeram7_2048x39`` and 3 mW for
 each other macro, 87 mW in all, 45 mW of it along the trie row at the top of
 the block.
@@ -250,38 +252,39 @@ report of the placed design.
 Clock arrivals
 ==============
 
-These are the arrivals of ``core_clk`` in run clean-2, in ps after the edge at
-the ``core_clk`` pin, from ``make clock-report`` on the final database with
-its extraction. Each SRAM arrival is its clock pin plus the macro's own clock
-latency.
+These are the arrivals of ``core_clk`` in run release-1.0 (release 1.0,
+commit 42fdc27), in ps after the edge at the ``core_clk`` pin, from ``make
+clock-report`` on the final database with its extraction. Each SRAM arrival
+is its clock pin plus the macro's own clock latency, which is zero for all
+three macros, because their views give none.
 
 =======================================  =====  =====  =====
 Sinks                                    SS     TT     FF
 =======================================  =====  =====  =====
-Flip-flops, mean                         438.1  336.5  278.5
-Trie level 0                             407.1  318.2  268.0
-Trie level 1                             394.0  306.5  257.0
-Trie level 2                             388.7  299.7  249.3
-Trie level 3                             388.0  300.0  250.1
-Trie level 4                             405.7  317.0  266.8
-Trie level 5                             406.5  310.6  255.6
-Trie level 6                             392.7  307.3  258.7
-Trie level 7                             406.1  310.2  255.2
-Context                                  385.4  300.1  251.4
-Prefix bank 0                            427.1  326.1  267.5
-Prefix bank 1                            427.0  325.9  267.3
-Prefix bank 2                            428.5  327.3  268.7
-Prefix bank 3                            427.7  326.6  268.0
-Prefix bank 4                            426.9  325.9  267.3
-Prefix bank 5                            427.3  326.2  267.7
-Prefix bank 6                            396.5  309.1  259.5
-Prefix bank 7                            413.9  317.9  262.8
-Template B0                              418.0  331.4  281.3
-Template B1                              397.4  312.0  263.3
-Hold H0                                  417.8  320.2  264.0
-Hold H1                                  400.9  303.3  247.1
-Hold H2                                  409.1  311.6  255.5
-Hold H3                                  419.9  333.3  283.1
+Flip-flops, mean                         421.7  345.5  306.5
+Trie level 0                             375.3  301.0  262.0
+Trie level 1                             369.0  301.2  266.0
+Trie level 2                             376.9  302.6  263.7
+Trie level 3                             357.9  289.6  254.7
+Trie level 4                             377.7  303.5  264.6
+Trie level 5                             365.8  297.5  262.5
+Trie level 6                             417.2  337.5  295.6
+Trie level 7                             429.3  345.8  302.2
+Context                                  416.7  337.0  295.1
+Prefix bank 0                            367.5  299.9  264.8
+Prefix bank 1                            368.3  300.5  265.3
+Prefix bank 2                            366.3  299.6  264.9
+Prefix bank 3                            366.2  299.4  264.7
+Prefix bank 4                            356.9  288.6  253.7
+Prefix bank 5                            357.9  289.5  254.4
+Prefix bank 6                            365.6  297.2  262.1
+Prefix bank 7                            365.2  296.8  261.9
+Template B0                              413.3  332.6  290.3
+Template B1                              413.1  332.4  290.2
+Hold H0                                  403.4  325.5  284.6
+Hold H1                                  412.0  331.6  289.7
+Hold H2                                  426.3  342.2  298.0
+Hold H3                                  426.5  342.3  298.2
 =======================================  =====  =====  =====
 
 The SRAM latencies come from typical-only views, so the SRAM arrivals at SS
@@ -291,24 +294,28 @@ and FF are estimates.
 Idle and full-load power
 ========================
 
-In run clean-2 the block draws 11.097 mW idle and 79.455 mW at full load, so
-idle power is 13.97% of full load against the specification's 15%. Both
-figures are at the TT corner, with the parasitics extracted from the final
-database (the ECO's), and come from ``make idle-power``. Their activity is a
-simulation of the final netlist in two bench runs: ``+test=idle`` (2,000
-cycles with the clocks running and no header or register access) and
-``+test=workload`` (400 headers back to back during table writes, from the
-first header offered to the last beat taken).
+In run release-1.0 the block draws 12.591 mW idle and 82.286 mW at full load
+in its cells, so idle power is 15.30% of full load, over the specification's
+15%. Both figures are at the TT corner, with the parasitics extracted from
+the final database (the ECO's), and come from ``make idle-power``. Their
+activity is a simulation of the final netlist in two bench runs:
+``+test=idle`` (2,000 cycles with the clocks running and no header or
+register access) and ``+test=workload`` (400 headers back to back during
+table writes, from the first header offered to the last beat taken). The
+sign-off power check of the same run gives 171.8 mW at TT for the workload
+run, 115.8 mW of it in the SRAMs, whose power is only what their views
+state, so the SRAM share is an estimate.
 
 
 Known limits
 ============
 
-* The block is not signed off. In run clean-2 setup at SS misses by 243.9 ps
-  and hold at FF by 60.4 ps, core clock skew is 222.1 ps against 80 ps,
-  insertion delay 607.6 ps at the latest sink against 350 ps, port register
-  skew 129.2 ps against 50 ps, and static IR drop 4.52% on VDD and 4.69% on
-  VSS with the earlier grid.
+* The block is not signed off. In run release-1.0 setup at SS misses by
+  228.2 ps and hold at FF by 63.1 ps, core clock skew is 218.3 ps against
+  80 ps, insertion delay 573.2 ps at the latest sink against 350 ps, port
+  register skew 132.0 ps against 50 ps, clock slew at 11 registers exceeds
+  60 ps at TT, and idle power is 15.30% against 15%. Most of it comes from
+  one late tap of the clock tree, as the run record of release-1.0 explains.
 * The SRAM views are typical only. Every figure that rests on them at SS and
   FF is an estimate, among them the timing of paths through the SRAMs and the
   SRAM clock arrivals above.

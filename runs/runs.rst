@@ -292,3 +292,14 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - n/a
      - as the placement
      - `tree <tree.rst>`_
+   * - release-1.0
+     - 42fdc27
+     - `make signoff` from a clean checkout: GDS, ECO, whole sign-off, own
+       checks; views written and read back afterwards
+     - -228.2 (sign-off, SS, extracted)
+     - -27.4
+     - -63.1 at FF; -9.4 at SS
+     - 0
+     - 0 after detailed routing and after the ECO route; sign-off drc passes
+     - 13,919 logic cells and 51,055 macros
+     - `release-1.0 <release-1.0.rst>`_

@@ -9,70 +9,81 @@ with the outer header of that branch, its lengths and IPv4 checksum filled
 in. It is one flat block, `ulcl`, on the ASAP7 PDK at a 1.0 GHz core clock,
 with 23 SRAM macros and an AXI4-Lite control port at 500 MHz.
 
-![Routed design, each unit in its own colour](runs/clean-2-routed.png)
+![Routed design of release 1.0, each unit in its own colour](runs/release-1.0-routed.png)
 
-The picture is the routed design of run clean-2 (commit 88c355d), drawn by
+The picture is the routed design of release 1.0 (run release-1.0), drawn by
 `make picture-final`, macros outlined: the trie row along the north edge
 with the context table at its east end, the prefix banks in the south-west,
-the four hold macros in one column on the east edge and the template pair
-in the north-east corner. Cells are coloured by unit: ingress blue, extract
+the four hold macros in one column on the east edge and the template pair in
+the north-east corner. Cells are coloured by unit: ingress blue, extract
 orange, trie levels green, source match cyan, result store purple, egress
 red, rewrite pink, table port olive, control registers grey, repair, clock
 and fill cells light grey. The congestion picture of the same run is
-runs/clean-2-congestion.png.
+runs/release-1.0-congestion.png.
+
+## Release 1.0
+
+Release 1.0 is commit 42fdc27. `make signoff` from a fresh clone of it, with
+an empty build folder and an empty HOME, is run release-1.0
+(runs/release-1.0.rst), and every figure below comes from that run unless
+its row names another. **The design is not signed off.** The run ends
+`SIGNOFF OPEN ulcl (not signed off): 24 passed; open: slack, clocks,
+electrical`, and the own clock report and idle power check fail. The later
+commits add the hand-off view scripts, the pin table, records and documents,
+and change no input of the flow. The views were written from the release
+run's ECO database by the scripts of commit 8858744 and read back there
+(all six read-backs pass), and doc/pin_table.txt is that database's pin table.
 
 ## Targets
 
 The targets are the specification's (the customer's requirements and the
-ULCL slice design specification). Nothing is signed off. Run clean-2 is
-`make signoff` from a clean checkout of commit 88c355d: it rebuilt every
-stage to GDS with the designed clock tree, ran the ECO on the routed
-database, the whole sign-off in both modes and the project's own checks
-(SIGNOFF OPEN, 23 checks pass; runs/clean-2.rst,
-runs/reports/clean-2-signoff.txt). Run clean-1 (commit a8f2b54, stock clock
-tree, no ECO) is kept for comparison.
-Run grid-1 is the flow's own database of commit 7d0b56f, with the span
-limit on the clock tree's groups and the denser power grid, signed off
-without the ECO (runs/grid-1.rst): its static IR drop is 1.98% on VDD and
-1.97% on VSS, skew 169.5 ps, port register skew 95.6 ps and two clock pins
-over 60 ps of slew. It has not yet run through the ECO, so `make signoff` at
-the head of main has no whole run of record beyond these.
+ULCL slice design specification).
 
-| Target | Specification | clean-1 (stock tree, a8f2b54) | clean-2 (designed tree and ECO, 88c355d) | Status |
+| Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Header interval, workload | at most 2.0 cycles | 2.00 (signoff bench) | 2.00 | met |
-| Beat 0 in to last beat out | at most 19 cycles | 18 (signoff bench) | 18 | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -212.2 ps, 887 endpoints (table port read path); output setup -59.0 ps | -243.9 ps, 73 endpoints (input paths into the ingress with hold cells); output setup -9.2 ps, 2 endpoints | missed |
-| Hold, 10 ps | slack not negative | -79.7 ps at FF, 1,552 endpoints, scan hops, both modes | -60.4 ps at FF, 32 endpoints (inputs into late ingress registers), both modes | missed |
-| Cells | about 48,000 (estimate) | 86,119 synthesized (signoff size, RTL of 04837c7) | same | over the estimate, see below |
-| Outline | 3:2 at 53% | core 424.008 x 282.690 um, 53.0% at scan size, frozen at 35eb53c | same | met |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, sign-off drc and lvs pass | same, ECO route 0 violations | met |
-| SLVT share | at most 32% of cells | 2.81% (design-figures) | 3.02% | met |
-| Hold buffers | under 10% of cell area | 3.91%, 7,546 cells (design-figures) | 5.95%, 11,451 cells | met |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps (floorplan check, every CI run) | same | met |
-| Core skew | 80 ps with macro latency | 179.7 ps at SS, SRAM clock pins 104.2 ps (clock-report, extracted) | 222.1 ps at SS, SRAM clock pins 43.0 ps (runs/reports/clean-2-clock.txt) | missed |
-| Insertion delay | 350 ps core, 420 ps control | 692.6 ps core, 675.9 ps control at SS, latest sink (clock-report, extracted) | 607.6 ps core (mean 438.1), 595.6 ps control (mean 440.1) | missed |
-| Idle power | at most 15% of full load | 15.10% (13.022 of 86.211 mW, TT, extracted; idle-power) | 13.97% (11.097 of 79.455 mW) | met |
-| Static IR drop | at most 3% per rail | 5.62% VDD, 5.53% VSS (signoff ir) | 4.52%, 4.69%; grid-1 1.98%, 1.97% | met in grid-1 |
-| Slew | at most 0.32 ns (the Liberty limit) | 264 pins over at SS, worst 0.714 ns (signoff electrical) | 18 pins, worst 0.459 ns; 8 scan inputs without a port buffer | missed |
-| Port register skew | at most 50 ps (sign-off clocks) | 78.5 ps at SS | 129.2 ps (100 of 4,492 registers over) | missed |
-| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 1 pin, 112.5 ps | 199 pins, worst 236.1 ps | missed |
+| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.0, 42fdc27 | met |
+| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.0, 42fdc27 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -228.2 ps, 486 endpoints (`u_table_port.tp_template_req` into `u_egress.attr_read`, launched on the late tile-10 branch); -199.1 ps from `u_ingress.recapture` into the `u_ingress.beat0` selects, through four hold cells on its net | release-1.0, 42fdc27 | missed |
+| Hold, 10 ps, both modes | slack not negative | -63.1 ps at FF on 36 endpoints, -32.2 ps at TT, -9.4 ps at SS (`hdr_in_valid` into `u_ingress.occupancy` on the late tile-10 branch) | release-1.0, 42fdc27 | missed |
+| Cells | about 48,000 (estimate) | 84,575 synthesized, 96,879 logic cells placed | release-1.0, 42fdc27 | over the estimate, see below |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.0, 42fdc27 | met |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0, sign-off drc and lvs pass | release-1.0, 42fdc27 | met |
+| SLVT share | at most 32% of cells | 5.18% | release-1.0, 42fdc27 | met |
+| Hold buffers | under 10% of cell area | 5.06%, 9,663 cells | release-1.0, 42fdc27 | met |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | release-1.0, 42fdc27 | met |
+| Core skew | 80 ps with macro latency | 218.3 ps at SS, SRAM clock pins 72.4 ps; 58.4 ps at the clock tree stage on placement estimates | release-1.0, 42fdc27; trial tree-7, 2c6f6b1 | missed |
+| Insertion delay | 350 ps core, 420 ps control | 573.2 ps core (mean 421.6), 527.4 ps control at SS | release-1.0, 42fdc27 | missed, core out of reach (plan, section Clock tree) |
+| Idle power | at most 15% of full load | 15.30% (12.591 of 82.286 mW, TT, extracted) | release-1.0, 42fdc27 | missed |
+| Static IR drop | at most 3% per rail | 1.93% VDD, 2.09% VSS | release-1.0, 42fdc27 | met |
+| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 22 pins over at SS (worst 0.412 ns), 2 at TT, 4 at FF; every port buffered | release-1.0, 42fdc27 | missed |
+| Port register skew | at most 50 ps (sign-off clocks) | 132.0 ps at SS, 114 of 4,490 registers over; ctl_clk 85.4 ps against 100 | release-1.0, 42fdc27 | missed |
+| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 11 pins over, worst 155.9 ps | release-1.0, 42fdc27 | missed |
+| Full-load power | (reported) | 171.8 mW at TT, 115.8 mW of it SRAM (sign-off power, workload run) | release-1.0, 42fdc27 | reported |
 
-The designed tree brought the mean insertion delay from 583.0 to 438.1 ps,
-SRAM clock skew from 104.2 to 43.0 ps, and idle power under its target,
-with half the hold buffers of the stock tree's ECO. Its skew and port
-register skew are worse, because some leaves mix flip-flops far apart
-(runs/clean-2.rst). Commit 7d0b56f limits the span of each leaf and middle
-group, and commit fb70ebb makes the power grid denser over the logic and
-between the stacked SRAMs (runs/ir-trial.rst).
+Every clock miss and most slack misses come from one tap of the clock
+tree's H-tree. The 582 sinks that arrive after 480 ps at SS all hang on the
+tap of tile 10 (x 212 to 318 um, y 141 to 212 um), whose net the global
+router took about 60 um around the congested centre of the die. That tap
+arrives about 100 ps late, so the port registers on it leave the 50 ps
+window, the worst setup path launches from it and the worst hold paths end
+on it (runs/release-1.0.rst). At the clock tree stage the same tree met
+skew (58.4 ps), the port register window (26.2 ps) and clock slew (28.6 ps
+at TT), on placement estimates (runs/tree.rst). Compared with run clean-2
+(commit 88c355d, the first designed tree), the release cut the clock pins
+over 60 ps from 199 to 11, the latest sink from 607.6 to 573.2 ps and the
+IR drop from 4.5% to 2.1%, but idle power rose from 13.97% to 15.30% with
+the tree's 36 gate clones.
 
-The synthesized design is 86,119 cells at `SHIFT_REACH` 64, and no reach in
+The synthesized design is 84,575 cells at `SHIFT_REACH` 64, and no reach in
 the accepted range of 48 to 96 comes near the 48,000 estimate (84,221 at 48,
-86,206 at 96, runs synth-48 and synth-96). The storage (result store, output
-queue, template attribute copy, table staging) dominates, and ASAP7 has no
-flip-flop with an enable. The reach stays at 64, the smallest that loses no
-valid header. The run record "Shift reach trial synthesis" in runs/ has the
-figures.
+86,206 at 96, runs synth-48 and synth-96, before commit 04837c7). The
+storage (result store, output queue, template attribute copy, table
+staging) dominates, and ASAP7 has no flip-flop with an enable. The reach
+stays at 64, the smallest that loses no valid header. The run record "Shift
+reach trial synthesis" in runs/ has the figures.
+
+The design is flat, so the script for flat timing across a hierarchy does
+not apply.
 
 ## RTL freeze
 
@@ -115,55 +126,69 @@ Changes after the freeze, each with its reason:
 Still called for by the reports:
 
 - Register `hdr_out_ready` before its fan-out into the rewrite lane selects
-  (setup, route-1 and route-2).
+  (setup, route-1 and route-2; in release-1.0 -113.2 ps at SS into
+  `u_rewrite.g_port_lane[31].select[1]`, while the `hdr_out_*` outputs meet
+  setup with 153.5 ps to spare, from a timer session on the release run's
+  ECO database and extraction).
+- Leaf clock gates for the wide ingress and source match registers, which
+  route-3's idle power of 15.10% called for. The first designed tree brought
+  idle power to 13.97% (clean-2), and the gate clones of release-1.0 took it
+  back to 15.30%.
 
-The leaf clock gates for the wide ingress and source match registers, which
-route-3's idle power of 15.10% called for, are no longer needed: with the
-designed clock tree idle power is 13.97% (clean-2).
+## Signed off, closed and open
 
-## Closed and open
+Nothing is signed off: only SIGNOFF PASS is sign-off, and release 1.0 ends
+SIGNOFF OPEN.
 
 Closed: the specification and interface (doc/), the review table, the full
 RTL with all 23 macros at size, the self-checking testbench and reference
 model with 100% line and branch coverage, the constraints for `func` and
 `shift`, and the flow from synthesis through the floorplan, pins, power grid,
-scan stitching by placement into sixteen chains, the designed `core_clk` tree
-(flow/clock_tree.tcl: a repeated trunk, a feed and a padded root for each
-branch, one gate on any path, a gate for each macro, three balanced buffer
-levels below each group gate and below the ungated tap), `ctl_clk_out`
-balanced to the control registers, global and detailed routing without
-overflow or violations, the ECO on the routed database, fill and GDS, all
-rebuilt by `make signoff` from a clean checkout (clean-2). On clean-2, 23
-sign-off checks pass, among them gatesim, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, drc, lvs, corners and parasitics,
-and so do the scan shift simulation through all sixteen chains, the hold
-buffer and SLVT figures, idle power and the four-state reset check in both
-orders of reset release.
+scan stitching by placement into sixteen chains with a buffer at every scan
+input, the designed `core_clk` tree (flow/clock_tree.tcl), global and
+detailed routing without overflow or violations, the ECO on the routed
+database, fill, GDS and the hand-off views, all rebuilt by `make signoff`
+from a clean checkout. In release-1.0, 24 sign-off checks pass, among them
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+power, ir, drc, lvs, corners and parasitics, and so do the scan shift
+simulation through all sixteen chains, the hold buffer and SLVT figures and
+the four-state reset check in both orders of reset release.
 
-Open, with their figures in signoff/pending and runs/:
+Open, with their figures in signoff/pending and runs/release-1.0.rst:
 
-- Clock skew (222.1 ps), insertion delay (607.6 ps at the latest sink, 438.1
-  ps mean), port register skew (129.2 ps against 50) and clock slew at the
-  registers (199 pins over 60 ps at TT). About 800 sinks hang on leaves that
-  mix distant flip-flops; commit 7d0b56f bounds the groups' span, and in
-  grid-1 (no ECO) skew is 169.5 ps, port register skew 95.6 ps and two clock
-  pins are over 60 ps. A mean insertion of 350 ps may not be
-  reachable from the clock pin at the middle of the south edge to the trie
-  row in the north-west, about 480 um of wire away, on M5 estimates.
-- Hold: -60.4 ps at FF on inputs into the late ingress registers, and setup
-  -243.9 ps on the inputs of the early ones, which the hold cells lengthen.
-  Both follow the port register skew.
-- Slew: 18 pins at SS; eight `scan_in` ports meet the first flip-flop of their
-  chain without a buffer, since the scan stitch connects them directly.
-- Static IR drop: 4.5% and 4.7% in clean-2; the grid of commit fb70ebb reads
-  1.98% and 1.97% in grid-1, which has not run through the ECO, so
-  signoff/pending no longer lists ir.
+- Clock skew, port register skew and clock slew at the registers, from the
+  late tile-10 tap. The next step is to judge the tree at global route with
+  the router's parasitics and to route the clock nets first: a global route
+  of the release run's clock tree database with the clock nets on M6 and M7 brought the
+  mean from 447.0 to 411.8 ps on global-route estimates but left tile 10
+  late, so its tap must also be split or moved off the congested centre.
+- Setup (-228.2 ps) and hold (-63.1 ps at FF), mostly at registers on the
+  late tap. The input setup misses of earlier runs, `hdr_in_valid` into the
+  512 enables of the ingress beat 0 register, are gone with commit 5eb23f3,
+  but its new `recapture` register now reaches the same 512 selects through
+  four hold cells that hold repair put on its net (-199.1 ps). Hold repair
+  must keep off that net, or the select must be duplicated ahead of the
+  hold cells.
+- Slew: 22 pins at SS, most behind chains of hold cells.
+- Idle power, 15.30% against 15%, from the tree's gate clones and buffers.
+- Insertion delay: this tree is the third designed attempt after the stock
+  tree (clean-1) and the first designed tree (clean-2). Ten stages from the
+  south-edge pin to the farthest tile cost 30 to 65 ps each at SS, so the
+  core target of 350 ps is out of reach for this pin and outline, and stays
+  open with its best figure (573.2 ps latest, 421.6 ps mean). The control
+  target of 420 ps was met at the clock tree stage (425.7 ps, within 6 ps)
+  but not in the routed run.
+- The timing models give the AXI4-Lite arcs against `core_clk`, because the
+  timer's model writer writes arcs only against clocks on input ports. The
+  top must define `ctl_clk_out` as a generated clock at the block pin
+  (ULCL slice integration notes, section Hand-off views).
+- The pin order is offered to the chip top and not yet accepted.
 - Mutants 17 and 28 (clock gates held open) and 94 (bit 27 of a 32-bit
   counter) survive the bench. The bench may not reach inside the design, and
   every port of the design was seen equal, cycle by cycle, with 17 and 28 in
   place over all twelve bench runs and four more with other seeds (a port
-  trace comparison outside the repository), so no bench test can catch them;
-  their effect is on power, which the idle power check measures, and its bad
+  trace comparison outside the repository), so no bench test can catch them.
+  Their effect is on power, which the idle power check measures, and its bad
   input with the gates forced open fails it. Mutant 94 needs 2^27 headers,
   about 40 minutes of simulation for one run.
 
@@ -173,8 +198,8 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 25 minutes (1,484 s) from an empty build folder on 4 cores
-(clean clone of commit 7d0b56f, empty HOME). It runs `signoff run signoff/ulcl.toml --only
+It takes about 21 minutes (1,266 s) from an empty build folder on 4 cores
+(clean clone of commit 42fdc27, empty HOME). It runs `signoff run signoff/ulcl.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its bad
 input, the flow through global placement, the floorplan and scan check and
 its bad inputs, the scan shift simulation through all sixteen chains and its
@@ -189,16 +214,17 @@ project's own checks on the final database: the scan shift simulation
 (`scan-shift-final`), the hold buffer, SLVT and utilization figures
 (`design-figures`), the clock tree report (`clock-report`), idle power
 against full load (`idle-power`), the four-state reset check (`fourstate`)
-and the routed and congestion pictures (`picture-final`). Every step runs
+the routed and congestion pictures (`picture-final`), and writes and reads
+back the hand-off views (`views`, `check-views`). Every step runs
 even when an earlier one fails, and the target fails if any of them did.
 The final database is the ECO's (`VARIANT=eco`, the default; `VARIANT=base`
 takes the flow's own). The sign-off run is recorded (`--record`,
-runs/signoff.csv). On 14 threads from a clean checkout (clean-2) the whole
-target took 159 minutes: synthesis to placement 18, the clock tree with its
-repair 6, global routing 7.5, detailed routing 30 with a peak of 19.9 GB,
-fill, final report and GDS 8, the ECO 47, the sign-off run 23 and the own
-checks 16. The
-clock report reads the final report's extraction (CLOCK_SPEF). Other
+runs/signoff.csv). On 12 threads from a clean checkout of release 1.0 the
+target took 143 minutes: synthesis to placement 12, the clock tree with its
+repair 4, global routing 7, detailed routing 29 with a peak of 19.6 GB,
+fill, final report and GDS 7, the ECO 47, the sign-off run 21 and the own
+checks 16 (the views were not part of that commit's target, and took about
+8 minutes more). The clock report reads the final report's extraction (CLOCK_SPEF). Other
 targets: `make place-timing`, `make place-report`, `make picture`, `make
 cts`, `make grt`.
 
@@ -213,9 +239,9 @@ functional constraints, each legalizing only its new and resized cells while
 the others stay locked and unrouting the nets whose pins changed, and
 `route` unroutes the nets of cells beside a changed cell, routes, fills and
 writes the flow variant `eco`, whose final report and GDS the flow then
-makes. A step is redone when the content of its inputs changed. In clean-2
-the repair steps took about 12 minutes, detailed routing 28 and the final
-report and GDS 6.
+makes. A step is redone when the content of its inputs changed. In
+release-1.0 the repair steps took about 13 minutes, detailed routing 28 and
+the final report and GDS 6.
 
     make views
     make check-views
@@ -269,7 +295,7 @@ leaves eight drivers without a load: the unused address bits 1 and 0 of
 `clk_htree_00010`, `clk_htree_00100`) and one placement buffer
 (`place21944`). The models were not tried in a top-level timing run.
 
-| Liberty read-back | Before (`VARIANT=base`) | After (`VARIANT=eco`) |
+| Liberty read-back | Commit 4f356bf, flow's database | Commit f593583, ECO database |
 |---|---|---|
 | Header arcs | complete | complete |
 | AXI4-Lite input setup and hold | none | every port against `core_clk` |

@@ -278,8 +278,8 @@ closed, no test or run shows it yet.
        ``ctl_clk`` edge that sees a reset request. The control registers take
        the reset one ``ctl_clk`` edge later.
      - Closed for the outputs. In run release-1.0 every AXI4-Lite ready and
-       valid output meets setup at SS (``s_axi_wready`` with 228 ps to spare,
-       the least of the five), and so do the ``hdr_out_*`` outputs.
+       valid output meets setup at SS (``s_axi_wready`` has the least slack
+       reported, 228 ps), and so do the ``hdr_out_*`` outputs (153.5 ps).
    * - DR-26
      - At power-up the block is held in core reset while ``ctl_clk`` is
        stopped, so the ``ctl_clk`` registers behind the AXI4-Lite ready and

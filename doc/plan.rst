@@ -541,17 +541,34 @@ The south pins sit in the window between the last prefix pair and the hold
 column, x 221.5 to 380.9 um, at about 1.1 um per pin. From west to east they
 are the scan inputs, ``scan_en``, the resets, ``core_clk``, ``ctl_clk_out``,
 ``ctl_rst_out_n``, ``ctl_irq``, the AXI4-Lite channels and the scan outputs.
-The trunk of ``core_clk`` rises on M7 from that window.
+The trunk of ``core_clk`` starts at a root buffer at its pin and runs to the
+core's centre (section Clock tree).
 
 
 Power grid
 ==========
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh, and the block power
-pins are on M9. M5, M6 and M7 carry local straps, spaced to leave tracks for
-the trie hops and the hold write data, and M1 and M2 carry the cell rails.
-Each macro gets its own grid from its M4 pins up to M5, joined to the straps
-above.
+pins are on M9 (20 straps of each rail in the release run). M5, M6 and M7
+carry local straps and M1 and M2 the cell rails. Each macro gets its own grid
+from its M4 pins up to M5, joined to the straps above. As built (flow/pdn.tcl,
+commit fb70ebb):
+
+==============  ==========  ==========
+Layer           Width (um)  Pitch (um)
+==============  ==========  ==========
+M1, M2 rails    0.018       0.54
+M5              0.12        5.4
+M6              0.288       10.8
+M7              0.544       21.6
+M8, M9          1.6         21.6
+==============  ==========  ==========
+
+The M5 pitch of 5.4 um keeps every cell within 2.7 um of a via stack. With
+the earlier pitch of 10.8 um on M5 and 43.2 um on M8 and M9 the drop was
+4.5% (clean-2), and with this grid it is 1.93% on VDD and 2.09% on VSS on the
+ECO database of run release-1.0. VSS is thus 0.09% over the 2% planned for
+the block below.
 
 The specification limits static IR drop to 3% per rail, with 5 mW for each
 ``fakeram7_2048x39`` and 3 mW for each other macro. The macros then draw

@@ -171,8 +171,12 @@ Next
   with the clock nets on M6 and M7 only brought the mean from 447.0 to 411.8 ps and the
   latest sink from 531.1 to 495.8 ps on global-route estimates, but left the
   tile-10 sinks late, so the tap of that tile must also be split or moved
-  off the congested centre. Whether the M5 straps at 5.4 um (commit
-  fb70ebb) crowd the centre's vertical tracks enough to cause the detour
+  off the congested centre. The detour is already in the flow's global
+  route guide (route.guide goes down to y = 115 um), which needed nine
+  extra passes to remove overflow. A global route of the same clock tree
+  database outside the flow, without the M6 adjustments over the hold and
+  template macros, guided the same net straight to its loads. Whether the
+  M5 straps at 5.4 um (commit fb70ebb) add to the crowding in the centre
   was not checked.
 * Keep hold repair off the ``recapture`` net of the ingress, or duplicate
   the beat 0 select ahead of the hold cells.

@@ -13,9 +13,10 @@ REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 CTS       := $(RESULTS)/4_cts.odb
 GRT       := $(RESULTS)/5_1_grt.odb
-# The final database is the ECO's on the routed database (make eco).
-# VARIANT=base takes the flow's own routed database instead.
-VARIANT   ?= eco
+# The final database is the fix round's on the ECO's database (make fix).
+# VARIANT=eco takes the ECO's database before the fix round, VARIANT=base the
+# flow's own routed database.
+VARIANT   ?= fix
 FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
 GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds
 
@@ -29,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: views check-views check-views-cases pin-table eco final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: views check-views check-views-cases pin-table eco fix final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 ci:
@@ -142,8 +143,19 @@ ECO_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(ECO_VARIANT)
 eco: final
 	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)' ECO_BASE=$(RESULTS) ECO_DIR=$(ECO_RESULTS) scripts/eco.sh
 
+# The fix round on the ECO's final database and its final report's
+# extraction, in which every net has its wires (flow/eco.tcl, steps fix and
+# fix_route): clock leaves over 55 ps of slew at SS are split, then slew and
+# setup are repaired at SS, the changed nets routed, and the flow's final
+# report and GDS steps run in the variant fix.
+FIX_VARIANT := fix
+FIX_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(FIX_VARIANT)
+
+fix: eco
+	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(FIX_VARIANT)' ECO_BASE=$(ECO_RESULTS) ECO_DIR=$(FIX_RESULTS) ECO_STEPS='fix fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
+
 # The final database of the chosen variant
-final-db: $(if $(filter eco,$(VARIANT)),eco,final)
+final-db: $(if $(filter fix,$(VARIANT)),fix,$(if $(filter eco,$(VARIANT)),eco,final))
 
 signoff-run: final-db
 	signoff run signoff/ulcl.toml -D work=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) --record --out $(WORK_HOME)/signoff

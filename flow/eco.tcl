@@ -13,6 +13,23 @@
 #               every net without wires, fills; writes 6_1_fill.odb for the
 #               flow's final report and GDS steps
 #
+# The fix round runs the same way in a variant of its own (fix), on the
+# final database of the eco variant and that variant's final report's
+# extraction, in which every net has its wires:
+#
+#   fix         slow corner, functional constraints: splits each clock leaf
+#               whose farthest register clock pin is over 55 ps of slew, then
+#               repair_design and repair_timing -setup
+#   fix_route   as route, for the cells that fix changed
+#
+# The fix round exists because the repair steps see the nets that an earlier
+# step changed without parasitics: in run release-1.1 the setup step read
+# +19.3 ps where sign-off read -9.5 ps (u_stats.headers_in[31]), and the ECO
+# route's detours left 13 pins over 0.32 ns of slew at SS. The one leaf over
+# 60 ps of clock slew at TT (clk_ungated_tile15c0_l1_4, 32 flip-flops, 65.7 ps
+# at its farthest pins) read 69.2 ps at SS on the same database, and the next
+# worst leaf 48.1 ps, hence the 55 ps bound at SS.
+#
 # One corner a session: with the slow and fast corners in one session the
 # divided control clock gets mixed latencies, and the flow's hold repair after
 # the tree read u_ctl_regs.write_address[4] at -169.8 ps, where a fast-corner
@@ -33,7 +50,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ULCL_ECO_STEP)
 set base $::env(ULCL_ECO_BASE)
 set results $::env(RESULTS_DIR)
-foreach name {6_final.odb 6_final.sdc 6_final.spef} {
+# The flow's finish step writes 6_final.sdc; an ECO variant's final report
+# leaves its constraints in 6_1_fill.sdc
+if {$step in {fix fix_route}} {
+  set base_sdc 6_1_fill.sdc
+} else {
+  set base_sdc 6_final.sdc
+}
+foreach name [list 6_final.odb $base_sdc 6_final.spef] {
   if {![file readable $base/$name]} {
     error "ULCL ECO: $base/$name is missing"
   }
@@ -43,6 +67,13 @@ array set previous {
   hold_shift hold_func
   setup      hold_shift
   route      setup
+  fix        {}
+  fix_route  fix
+}
+# The repair steps whose changed cells each routing step routes
+array set routes {
+  route     {hold_func hold_shift setup}
+  fix_route {fix}
 }
 if {![info exists previous($step)]} {
   error "ULCL ECO: unknown step '$step'"
@@ -58,7 +89,7 @@ if {![file readable $input]} {
 set output $results/6_0_eco_$step.odb
 
 source_env_var_if_exists PLATFORM_TCL
-if {$step eq "setup"} {
+if {$step in {setup fix}} {
   set corner slow
   set libs $::env(SLOW_LIB_FILES)
 } else {
@@ -78,12 +109,12 @@ proc ulcl_eco_report {when} {
 
 # ---------------------------------------------------------------------------
 # Routing step
-if {$step eq "route"} {
+if {[info exists routes($step)]} {
   set mode none
   # Unroute the nets that the repair steps listed as beside a changed cell
   set listed 0
   set cut 0
-  foreach before {hold_func hold_shift setup} {
+  foreach before $routes($step) {
     set f [open $results/6_0_eco_${before}_neighbour_nets.txt]
     foreach name [split [string trim [read $f]] \n] {
       if {$name eq ""} {
@@ -113,7 +144,7 @@ if {$step eq "route"} {
   global_connect
   check_placement
   orfs_write_db $results/6_1_fill.odb
-  file copy -force $base/6_final.sdc $results/6_1_fill.sdc
+  file copy -force $base/$base_sdc $results/6_1_fill.sdc
   exit
 }
 
@@ -148,7 +179,7 @@ foreach pattern $::env(DONT_USE_CELLS) {
 }
 # The hold cells only where hold is repaired: in trial eco-2 the setup step's
 # repair_design drove long wires with HB1xp67 (0.51 ns of slew)
-if {$step ne "setup"} {
+if {$step in {hold_func hold_shift}} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 }
 
@@ -173,6 +204,129 @@ read_spef $spef
 puts "ULCL ECO $step: [llength $drop] nets without wires left out of the extraction"
 ulcl_eco_report before
 
+# The point of a list farthest from a point, by Manhattan distance
+proc ulcl_far {from points} {
+  set best -1
+  set at 0
+  set i 0
+  foreach p $points {
+    set d [expr {abs([lindex $p 0] - [lindex $from 0]) + abs([lindex $p 1] - [lindex $from 1])}]
+    if {$d > $best} {
+      set best $d
+      set at $i
+    }
+    incr i
+  }
+  return [lindex $points $at]
+}
+
+# Split each clock leaf whose farthest register clock pin is over $limit ps of
+# slew: its sinks form two groups (2-means on their places, seeded with the
+# sink farthest from the leaf buffer and the sink farthest from that one), and
+# the group whose centre lies farther from the buffer moves to a copy of the
+# buffer, placed at that centre and fed from the buffer's own input net. The
+# copy adds no stage; both halves see less load and shorter wire.
+proc ulcl_split_leaves {limit} {
+  set block $::block
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set name [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+        dict set leaves $name $slew
+      }
+    }
+  }
+  puts "ULCL ECO fix: [dict size $leaves] clock leaves with a register clock pin over $limit ps"
+  dict for {name slew} $leaves {
+    set net [$block findNet $name]
+    set drivers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    set buffer [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [$net getBTermCount] || [llength $sinks] < 2
+        || [$buffer getMTerm] ne [[[$buffer getInst] getMaster] findMTerm Y]
+        || [[[$buffer getInst] getMaster] findMTerm A] eq "NULL"} {
+      error "ULCL ECO fix: clock leaf $name is not a buffer's net with two or more sinks"
+    }
+    set inst [$buffer getInst]
+    set box [$inst getBBox]
+    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    set xy {}
+    foreach iterm $sinks {
+      set b [[$iterm getInst] getBBox]
+      lappend xy [list [expr {([$b xMin] + [$b xMax]) / 2}] [expr {([$b yMin] + [$b yMax]) / 2}]]
+    }
+    set ca [ulcl_far [list $bx $by] $xy]
+    set cb [ulcl_far $ca $xy]
+    for {set round 0} {$round < 20} {incr round} {
+      set ga {}
+      set gb {}
+      set i 0
+      foreach p $xy {
+        set da [expr {abs([lindex $p 0] - [lindex $ca 0]) + abs([lindex $p 1] - [lindex $ca 1])}]
+        set db [expr {abs([lindex $p 0] - [lindex $cb 0]) + abs([lindex $p 1] - [lindex $cb 1])}]
+        if {$da < $db} {
+          lappend ga $i
+        } else {
+          lappend gb $i
+        }
+        incr i
+      }
+      if {![llength $ga] || ![llength $gb]} {
+        error "ULCL ECO fix: clock leaf $name did not split in two groups"
+      }
+      foreach g {a b} {
+        set sx 0
+        set sy 0
+        foreach i [set g$g] {
+          set sx [expr {$sx + [lindex $xy $i 0]}]
+          set sy [expr {$sy + [lindex $xy $i 1]}]
+        }
+        set c$g [list [expr {$sx / [llength [set g$g]]}] [expr {$sy / [llength [set g$g]]}]]
+      }
+    }
+    set da [expr {abs([lindex $ca 0] - $bx) + abs([lindex $ca 1] - $by)}]
+    set db [expr {abs([lindex $cb 0] - $bx) + abs([lindex $cb 1] - $by)}]
+    if {$da > $db} {
+      set move $ga
+      set at $ca
+    } else {
+      set move $gb
+      set at $cb
+    }
+    set master [$inst getMaster]
+    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
+    $copy setLocation [expr {[lindex $at 0] - [$master getWidth] / 2}] [expr {[lindex $at 1] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block "${name}_split"]
+    $leaf setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $leaf
+    foreach i $move {
+      set iterm [lindex $sinks $i]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts "ULCL ECO fix: clock leaf $name ([$master getName], [llength $sinks] sinks, worst [format %.1f $slew] ps):\
+      [llength $move] sinks moved to [$copy getName] at ([format %.1f [expr {[lindex $at 0] / 1000.0}]], [format %.1f [expr {[lindex $at 1] / 1000.0}]]) um"
+  }
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      puts "ULCL ECO fix: after the split [get_full_name $pin] reads [format %.1f $slew] ps (its new nets have no parasitics yet)"
+    }
+  }
+}
+
 # Every instance's place and master, every net's pins
 array set place {}
 array set master {}
@@ -190,7 +344,11 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-if {$step eq "setup"} {
+if {$step eq "fix"} {
+  ulcl_split_leaves 55.0
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
+} elseif {$step eq "setup"} {
   # Slew, capacitance and fanout to the Liberty limits with margin; long wires
   # are left alone (every routed net is within the die's 428 um).
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose

@@ -1,28 +1,35 @@
 #!/bin/bash
 # ECO on the routed base database (flow/eco.tcl), one OpenROAD session a step:
-# hold_func, hold_shift, setup, route; then the flow's final report and GDS
-# steps on the result. A step is redone only when the content of its inputs
+# hold_func, hold_shift, setup, route, or the steps that ECO_STEPS names (fix,
+# fix_route for the fix round on the eco variant's final database); then the
+# flow's final report and GDS steps on the result. A step is redone only when the content of its inputs
 # changed: each output has a .sha1 file with the digest of what made it.
 #
 #   scripts/eco.sh          (from the Makefile, which sets ORFS_RUN and the folders)
 #
 # ORFS_RUN  the flow's make command line, without the target
-# ECO_BASE  results folder of the base variant
-# ECO_DIR   results folder of the eco variant
+# ECO_BASE  results folder of the variant the ECO starts from
+# ECO_DIR   results folder of the ECO's own variant
+# ECO_STEPS the steps, in order; the last one routes and writes 6_1_fill.odb
+# ECO_BASE_SDC  the base variant's constraints file (6_final.sdc)
 set -euo pipefail
 : "${ORFS_RUN:?}" "${ECO_BASE:?}" "${ECO_DIR:?}"
 here=$(cd "$(dirname "$0")/.." && pwd)
 export ULCL_ECO_HOLD_MARGIN=${ULCL_ECO_HOLD_MARGIN:-15}
+ECO_STEPS=${ECO_STEPS:-hold_func hold_shift setup route}
+ECO_BASE_SDC=${ECO_BASE_SDC:-6_final.sdc}
+last=${ECO_STEPS##* }
 mkdir -p "$ECO_DIR"
 
 digest() { sha1sum "$@" | awk '{print $1}' | sha1sum | awk '{print $1}'; }
 
 scripts_digest=$(cd "$here" && { digest flow/eco.tcl flow/spef_drop.awk flow/ulcl.sdc flow/ulcl_func.sdc flow/ulcl_shift.sdc flow/route_congestion.tcl; echo "margin $ULCL_ECO_HOLD_MARGIN"; } | sha1sum | awk '{print $1}')
-base_digest=$(digest "$ECO_BASE/6_final.odb" "$ECO_BASE/6_final.sdc" "$ECO_BASE/6_final.spef")
+base_digest=$(digest "$ECO_BASE/6_final.odb" "$ECO_BASE/$ECO_BASE_SDC" "$ECO_BASE/6_final.spef")
 
 input=$base_digest
-for step in hold_func hold_shift setup route; do
-  if [ "$step" = route ]; then out=$ECO_DIR/6_1_fill.odb; else out=$ECO_DIR/6_0_eco_$step.odb; fi
+prev=
+for step in $ECO_STEPS; do
+  if [ "$step" = "$last" ]; then out=$ECO_DIR/6_1_fill.odb; else out=$ECO_DIR/6_0_eco_$step.odb; fi
   want=$(printf '%s %s %s\n' "$step" "$input" "$scripts_digest" | sha1sum | awk '{print $1}')
   if [ -s "$out" ] && [ -s "$out.sha1" ] && [ "$(cat "$out.sha1")" = "$want" ]; then
     echo "eco: $step is current ($out)"
@@ -36,14 +43,14 @@ for step in hold_func hold_shift setup route; do
       # Route again with the nets around each pin that had no access point
       log=${ECO_DIR/\/results\//\/logs\/}/6_0_eco_$step.log
       pins=$(grep -ho 'DRT-1231\] Pin [^ ]* does not have access point' "$log" 2>/dev/null | awk '{print $3}' || true)
-      if [ "$step" != route ] || [ -z "$pins" ] || [ "$attempt" = 4 ]; then
+      if [ "${step%route}" = "$step" ] || [ -z "$pins" ] || [ "$attempt" = 4 ]; then
         echo "eco: $step failed" >&2
         exit 1
       fi
-      echo "eco: route attempt $attempt stopped at pins without access: $pins"
-      ECO_UNBLOCK_ODB=$ECO_DIR/6_0_eco_setup.odb ECO_UNBLOCK_PINS="$pins" ECO_UNBLOCK_OUT=$ECO_DIR/6_0_eco_route_unblock.txt \
+      echo "eco: $step attempt $attempt stopped at pins without access: $pins"
+      ECO_UNBLOCK_ODB=$ECO_DIR/6_0_eco_$prev.odb ECO_UNBLOCK_PINS="$pins" ECO_UNBLOCK_OUT=$ECO_DIR/6_0_eco_${step}_unblock.txt \
         openroad -no_init -no_splash -exit "$here/flow/eco_unblock.tcl"
-      cat "$ECO_DIR/6_0_eco_route_unblock.txt" >> "$ECO_DIR/6_0_eco_setup_neighbour_nets.txt"
+      cat "$ECO_DIR/6_0_eco_${step}_unblock.txt" >> "$ECO_DIR/6_0_eco_${prev}_neighbour_nets.txt"
     done
     if [ ! -s "$out" ]; then
       echo "eco: $step wrote no $out" >&2
@@ -52,6 +59,7 @@ for step in hold_func hold_shift setup route; do
     echo "$want" > "$out.sha1"
   fi
   input=$(digest "$out")
+  prev=$step
 done
 
 want=$(digest "$ECO_DIR/6_1_fill.odb")

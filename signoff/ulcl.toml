@@ -7,7 +7,8 @@ patience = 3
 # The flow's work folder, which another run can give with -D work=FOLDER
 [vars]
 work = "build/ulcl"
-# The flow variant of the final database: base, or eco after the ECO on the routed database (make eco)
+# The flow variant of the final database: base, eco after the ECO on the routed database (make eco),
+# or fix after the fix round on the ECO's database (make fix)
 variant = "base"
 
 [files]

@@ -327,6 +327,104 @@ proc ulcl_split_leaves {limit} {
   }
 }
 
+# Put a repeater in each signal net with a load pin over $limit ps of slew:
+# a BUFx6f halfway between the driver and the centre of those loads, which
+# move to the repeater's output. The ECO route takes some nets round crowded
+# regions; repair_design judges a net by its Steiner estimate and left the
+# 13 pins that sign-off read over 0.32 ns in release-1.1 as they were.
+proc ulcl_slew_repeaters {limit} {
+  set block $::block
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "ULCL ECO fix: BUFx6f_ASAP7_75t_R not found"
+  }
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -format end
+  set report [sta::redirect_string_end]
+  set loads [dict create]
+  set parsed 0
+  set flagged 0
+  foreach line [split $report \n] {
+    if {[string first VIOLATED $line] >= 0} {
+      incr flagged
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr parsed
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "ULCL ECO fix: slew report pin '$name' not found"
+    }
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  if {$parsed != $flagged} {
+    error "ULCL ECO fix: $flagged slew violations reported, $parsed of them parsed"
+  }
+  puts "ULCL ECO fix: $parsed pins over $limit ps of slew, [dict size $loads] nets with loads over it"
+  set n 0
+  dict for {name pins} $loads {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "ULCL ECO fix: net $name not found"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "ULCL ECO fix: net $name has no driving cell"
+    }
+    set box [[$driver getInst] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sx 0
+    set sy 0
+    set move {}
+    foreach iterm [$net getITerms] {
+      set pname "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact $pins [string map {\\ {}} $pname]] < 0 && [lsearch -exact $pins $pname] < 0} {
+        continue
+      }
+      set b [[$iterm getInst] getBBox]
+      set sx [expr {$sx + ([$b xMin] + [$b xMax]) / 2}]
+      set sy [expr {$sy + ([$b yMin] + [$b yMax]) / 2}]
+      lappend move $iterm
+    }
+    if {[llength $move] != [llength $pins]} {
+      error "ULCL ECO fix: net $name: [llength $pins] pins over the slew, [llength $move] found on it"
+    }
+    set x [expr {($dx + $sx / [llength $move]) / 2}]
+    set y [expr {($dy + $sy / [llength $move]) / 2}]
+    set rep [odb::dbInst_create $block $master "slew_repeater_$n"]
+    $rep setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $rep setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "slew_repeater_${n}_net"]
+    [$rep findITerm A] connect $net
+    [$rep findITerm Y] connect $out
+    foreach iterm $move {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    puts "ULCL ECO fix: net $name: [llength $move] loads over $limit ps ([join $pins {, }]) moved to [$rep getName] at ([format %.1f [expr {$x / 1000.0}]], [format %.1f [expr {$y / 1000.0}]]) um"
+    incr n
+  }
+  # Back to the Liberty limit (320 ps) for the repairs that follow
+  set_max_transition 320 [current_design]
+}
+
 # Every instance's place and master, every net's pins
 array set place {}
 array set master {}
@@ -346,6 +444,7 @@ foreach net [$block getNets] {
 remove_fillers
 if {$step eq "fix"} {
   ulcl_split_leaves 55.0
+  ulcl_slew_repeaters 300
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose
   repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
 } elseif {$step eq "setup"} {

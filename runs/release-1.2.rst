@@ -1,0 +1,79 @@
+===========
+release-1.2
+===========
+
+Run release-1.2 is the fix round of commit 60c58bd (``make fix``, flow
+variant ``fix``) on the ECO database of run release-1.1, followed by the
+whole sign-off and the own checks on its result. Run fix-1 is the same with
+the fix round of commit 62853ce, which had no slew repeaters.
+
+How it was run
+==============
+
+A clean ``make signoff`` of 62853ce was started and stopped after two
+minutes: it takes about four hours on this machine (release-1.1's stages,
+plus the fix round), more than the time that was left. Both runs were
+therefore made on the build folder of release-1.1, in which every stage up to
+the ECO's final database is the result of ``make signoff`` from a clean
+checkout of ef9b63f, resumed at fbb53d9 for the ECO route (runs/release-1.1.rst).
+The ECO's own targets were kept from being remade (``make -o eco -o final``):
+commit 62853ce changes flow/eco.tcl, whose digest the ECO steps carry, but
+not what the steps hold_func, hold_shift, setup and route do (read in the
+diff, not rerun). Only the fix round, the sign-off run and the own checks
+ran at the new commits::
+
+  make -o eco -o final fix NUM_CORES=14          (fix-1, in release-1.1's clone at 62853ce)
+  make -o eco -o final fix NUM_CORES=10          (release-1.2, a clone of 60c58bd whose
+                                                 base and eco results are release-1.1's)
+  make -k -o eco -o final -o fix NUM_CORES=12 CLOCK_ODB=... CLOCK_SPEF=... \
+       final-db signoff-run views check-views scan-shift-final design-figures \
+       clock-report idle-power fourstate picture-final
+
+The recipe of ``make signoff`` is the last line with ``-o`` added. So
+neither run is one ``make signoff`` from a clean checkout of the final
+commit; that run has not been made.
+
+Why a fix round
+===============
+
+The ECO's setup step reads every net that the hold steps changed without
+parasitics. In release-1.1 it read +19.3 ps where sign-off read -9.5 ps
+(``u_ingress.hdr_valid_s1`` into ``u_stats.headers_in[31]``), and the ECO
+route, which reroutes 56,315 nets, took some nets round, leaving 13 pins over
+0.32 ns of slew at SS. One clock leaf, ``clk_ungated_tile15c0_l1_4`` (a
+BUFx12 driving 32 flip-flops of ``u_table_port.read_word``), had 9 register
+clock pins over 60 ps at TT (65.7 ps) and read 69.2 ps at SS; the next worst
+leaf read 48.1 ps at SS.
+
+The fix round reads the ECO's final database with the extraction of the
+ECO's final report, in which every net has its wires. Its ``fix`` step read
+the same -9.5 ps as sign-off on the same path before any change. An
+extraction made inside the fix session instead (OpenRCX with the flow's
+rules) gave 1,000 and more STA-1651 warnings on reading (pins listed on nets
+they are not on) and read +1.4 ps there, so the round runs in a flow
+variant of its own after the ECO's final report.
+
+fix-1 (62853ce)
+===============
+
+The ``fix`` step split the one leaf (9 of its 32 flip-flops to a copy of the
+buffer at (364.7, 224.5) um), ``repair_design`` inserted 4 buffers for 30
+nets and ``repair_timing`` swapped the Vt of 3 cells. The ``fix_route``
+step stopped in its second iteration with DRT-1231 on ``_147862_/SI`` and
+``_147958_/SI``; the nets of the cells within 3 um of those pins were listed
+with the script's own command (flow/eco_unblock.tcl, 605 nets) and the
+route run again, which ended with 0 violations (804 nets unrouted, 17
+minutes). Final report and GDS took 6 minutes.
+
+Sign-off: ``SIGNOFF FAIL ulcl (not signed off): 24 passed; failed: slack,
+clocks; open: electrical``. Slack and clocks failed only because their
+pending rows no longer had a miss under them ("nothing fails under the
+pending row"): setup at SS +0.4 ps, hold at FF +6.3 ps
+(``u_table_port.read_word[347]`` into ``u_rewrite.template_staged[449]``,
+one of the flip-flops that the split moved), clock slew at TT 42.9 ps at
+worst with 0 of 16,103 pins over, port register skew 26.2 ps. Slew was
+unchanged: the same 13 pins at SS, worst 0.3548 ns at ``_134606_/B``.
+``repair_design`` judges a net by its Steiner estimate, and these nets were
+routed round. Commit 60c58bd therefore puts a BUFx6f halfway between the
+driver and the centre of the loads over 300 ps at SS, before
+``repair_design`` (23 nets on this database).

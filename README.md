@@ -190,8 +190,9 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 21 minutes (1,266 s) from an empty build folder on 4 cores
-(clean clone of commit 42fdc27, empty HOME). It runs `signoff run signoff/ulcl.toml --only
+It takes about 21 minutes (1,271 s) from an empty build folder on 4 cores
+(clean clone of commit ed92ec2, empty HOME, machine otherwise idle); at
+62853ce it passed in 1,900 s at low priority beside a routing run. It runs `signoff run signoff/ulcl.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its bad
 input, the flow through global placement, the floorplan and scan check and
 its bad inputs, the scan shift simulation through all sixteen chains and its
@@ -209,8 +210,9 @@ against full load (`idle-power`), the four-state reset check (`fourstate`)
 the routed and congestion pictures (`picture-final`), and writes and reads
 back the hand-off views (`views`, `check-views`). Every step runs
 even when an earlier one fails, and the target fails if any of them did.
-The final database is the ECO's (`VARIANT=eco`, the default; `VARIANT=base`
-takes the flow's own). The sign-off run is recorded (`--record`,
+The final database is the fix round's on the ECO's database (`VARIANT=fix`,
+the default; `VARIANT=eco` takes the ECO's database before the fix round,
+`VARIANT=base` the flow's own). The sign-off run is recorded (`--record`,
 runs/signoff.csv). On 12 threads from a clean checkout of release 1.0 the
 target took 143 minutes: synthesis to placement 12, the clock tree with its
 repair 4, global routing 7, detailed routing 29 with a peak of 19.6 GB,
@@ -233,7 +235,24 @@ the others stay locked and unrouting the nets whose pins changed, and
 writes the flow variant `eco`, whose final report and GDS the flow then
 makes. A step is redone when the content of its inputs changed. In
 release-1.0 the repair steps took about 13 minutes, detailed routing 28 and
-the final report and GDS 6.
+the final report and GDS 6. When the ECO's detailed route stops on a pin
+without an access point (DRT-1231), scripts/eco.sh lists the nets of every
+cell within 3 um of that pin (flow/eco_unblock.tcl) and routes again, up to
+four attempts.
+
+    make fix NUM_CORES=14
+
+is the fix round on the ECO's final database, with the extraction of the
+ECO's final report, in which every net has its wires (variant `fix`, steps
+`fix` and `fix_route` of flow/eco.tcl). The ECO's own repair steps see the
+nets that an earlier step changed without parasitics, which left release-1.1
+with a setup miss that the setup step read as +19.3 ps and with slew misses
+on nets that the ECO route took round. The `fix` step, at SS with the
+functional constraints, splits each clock leaf whose farthest register
+clock pin reads over 55 ps of slew (a copy of the leaf buffer takes the far
+group of its flip-flops, so no stage is added), then runs `repair_design`
+and `repair_timing -setup`; `fix_route` routes the changed nets and their
+neighbours, and the flow's final report and GDS steps follow.
 
     make views
     make check-views

@@ -2,10 +2,11 @@
 release-1.2
 ===========
 
-Run release-1.2 is the fix round of commit 60c58bd (``make fix``, flow
+Run release-1.2 is the fix round of commit af7b5a9 (``make fix``, flow
 variant ``fix``) on the ECO database of run release-1.1, followed by the
-whole sign-off and the own checks on its result. Run fix-1 is the same with
-the fix round of commit 62853ce, which had no slew repeaters.
+whole sign-off and the own checks on its result. Runs fix-1 (commit
+62853ce, no slew repeaters) and fix-2 (commit 60c58bd, setup margin 10 ps)
+are the two fix rounds before it, run the same way.
 
 How it was run
 ==============
@@ -23,13 +24,16 @@ diff, not rerun). Only the fix round, the sign-off run and the own checks
 ran at the new commits::
 
   make -o eco -o final fix NUM_CORES=14          (fix-1, in release-1.1's clone at 62853ce)
-  make -o eco -o final fix NUM_CORES=10          (release-1.2, a clone of 60c58bd whose
-                                                 base and eco results are release-1.1's)
+  make -o eco -o final fix NUM_CORES=10          (fix-2 and release-1.2, clones of 60c58bd
+                                                 and af7b5a9 whose base and eco results
+                                                 are release-1.1's)
   make -k -o eco -o final -o fix NUM_CORES=12 CLOCK_ODB=... CLOCK_SPEF=... \
        final-db signoff-run views check-views scan-shift-final design-figures \
        clock-report idle-power fourstate picture-final
 
-The recipe of ``make signoff`` is the last line with ``-o`` added. So
+The recipe of ``make signoff`` is the last line with ``-o`` added; in fix-2
+and release-1.2 the sign-off run (``signoff-run``) and the own checks ran as
+two ``make`` commands side by side. So
 neither run is one ``make signoff`` from a clean checkout of the final
 commit; that run has not been made.
 
@@ -77,3 +81,22 @@ unchanged: the same 13 pins at SS, worst 0.3548 ns at ``_134606_/B``.
 routed round. Commit 60c58bd therefore puts a BUFx6f halfway between the
 driver and the centre of the loads over 300 ps at SS, before
 ``repair_design`` (23 nets on this database).
+
+fix-2 (60c58bd)
+===============
+
+The ``fix`` step split the same leaf, put repeaters (BUFx6f_ASAP7_75t_R) in
+the 23 nets with loads over 300 ps at SS (43 pins over, ports included,
+which are skipped), then ``repair_design`` inserted 3 buffers for 13 nets
+and ``repair_timing`` swapped the Vt of 3 cells. ``fix_route`` unrouted 1,358
+nets and stopped in its first attempt with DRT-1231 on the same two pins as
+fix-1; the script's retry listed the 605 nets around them and the second
+attempt ended with 0 violations. The whole fix round took 50 minutes.
+
+Sign-off: electrical passes (no pin over 0.32 ns at any corner, in either
+mode), and setup at SS misses by 0.3 ps (-0.000293 ns) on the same counter
+path into ``u_stats.headers_in[31]``. The fix step had read +10.4 ps after
+its repair with a margin of 10 ps: the nets of the cells it swaps are
+rerouted and read by their pins alone in the session, so the margin is not
+what sign-off sees. Commit af7b5a9 raises the fix step's setup margin to
+30 ps.

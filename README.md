@@ -21,19 +21,25 @@ red, rewrite pink, table port olive, control registers grey, repair, clock
 and fill cells light grey. The congestion picture of the same run is
 runs/release-1.1-congestion.png.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit fbb53d9. `make signoff` from a fresh clone of commit
-ef9b63f, with an empty build folder and an empty HOME, ran to the ECO route,
-which stopped on a pin without access; commit fbb53d9 adds the retry, and
-the same command, run again in that build folder at fbb53d9, redid only the
-ECO route and what follows (run release-1.1, runs/release-1.1.rst). Every
-figure below comes from that run unless its row names another. **The design
-is not signed off.** The run ends `SIGNOFF OPEN ulcl (not signed off): 24
-passed; open: slack, clocks, electrical`, with one setup path 9.5 ps short,
-17 pins over the slew limit and 9 clock pins over 60 ps of slew at TT. The
-own clock report fails on core insertion delay alone. The later commits
-change only records and documents.
+Release 1.2 adds the fix round (`make fix`, variant `fix`): after the ECO
+and its final report, a second repair round at SS on the ECO's database with
+that report's extraction, in which every net has its wires. Run fix-2
+(runs/release-1.2.rst) is the fix round of commit 60c58bd on the ECO
+database of run release-1.1, with the whole sign-off and the own checks on
+its result, in a clone of 60c58bd whose flow and ECO results are
+release-1.1's. Every figure below comes from fix-2 unless its row names
+another. The flow and ECO stages under it come from `make signoff` from a
+clean checkout of ef9b63f, resumed at fbb53d9 for the ECO route
+(release-1.1). **The design is not signed off.** fix-2 ends `SIGNOFF FAIL
+ulcl (not signed off): 26 passed; failed: slack`: setup at SS misses by
+0.3 ps on one endpoint; slew, clock slew, port skew, hold, IR drop, DRC and
+LVS pass. Commit af7b5a9 raises the fix step's setup margin from 10 to
+30 ps for that path; its run (release-1.2) was not finished when this was
+written. The own clock report fails on core insertion delay alone, which
+stays listed with its cause. A `make signoff` from a clean checkout of the
+release commit has not been run: it takes about four hours here.
 
 ## Targets
 
@@ -44,22 +50,22 @@ ULCL slice design specification).
 |---|---|---|---|---|
 | Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.1, ef9b63f | met |
 | Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.1, ef9b63f | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -9.5 ps on 1 endpoint (`u_ingress.hdr_valid_s1` into `u_stats.headers_in[31]`, a 32-bit counter's carry chain) | release-1.1, ef9b63f | missed |
-| Hold, 10 ps, both modes | slack not negative | +8.0 ps at FF, +12.4 ps at TT, +14.7 ps at SS | release-1.1, ef9b63f | met |
-| Cells | about 48,000 (estimate) | 84,416 synthesized, 95,806 placed | release-1.1, ef9b63f | over the estimate, see below |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -0.3 ps on 1 endpoint (`u_ingress.hdr_valid_s1` into `u_stats.headers_in[31]`, a 32-bit counter's carry chain); +0.4 ps in fix-1 (62853ce) | fix-2, 60c58bd | missed |
+| Hold, 10 ps, both modes | slack not negative | +5.2 ps at FF, +12.7 ps at TT, +14.9 ps at SS | fix-2, 60c58bd | met |
+| Cells | about 48,000 (estimate) | 84,416 synthesized, 95,806 placed, 95,827 final | release-1.1, ef9b63f; fix-2, 60c58bd | over the estimate, see below |
 | Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.1, ef9b63f | met |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0, sign-off drc and lvs pass | release-1.1, ef9b63f / fbb53d9 | met |
-| SLVT share | at most 32% of cells | 3.74% | release-1.1, ef9b63f | met |
-| Hold buffers | under 10% of cell area | 4.46%, 8,475 cells | release-1.1, ef9b63f | met |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0, fix route 0, sign-off drc and lvs pass | release-1.1, ef9b63f / fbb53d9; fix-2, 60c58bd | met |
+| SLVT share | at most 32% of cells | 3.75% | fix-2, 60c58bd | met |
+| Hold buffers | under 10% of cell area | 4.46%, 8,475 cells | fix-2, 60c58bd | met |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | release-1.1, ef9b63f | met |
-| Core skew | 80 ps with macro latency | 64.0 ps at SS, SRAM clock pins 38.3 ps (the SRAM views give no internal latency, so zero is counted) | release-1.1, ef9b63f | met |
-| Insertion delay | 350 ps core, 420 ps control | 420.1 ps core (mean 386.0), 407.1 ps control at SS | release-1.1, ef9b63f | core missed, out of reach (plan, section Clock tree); control met |
-| Idle power | at most 15% of full load | 14.17% (11.436 of 80.679 mW, TT, extracted) | release-1.1, ef9b63f | met |
-| Static IR drop | at most 3% per rail | 1.96% VDD, 2.14% VSS | release-1.1, ef9b63f | met |
-| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 13 pins over at SS (worst 0.355 ns), 3 at TT, 1 at FF; every port buffered | release-1.1, ef9b63f | missed |
-| Port register skew | at most 50 ps (sign-off clocks) | 26.1 ps | release-1.1, ef9b63f | met |
-| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 9 of 16,103 pins over, worst 65.7 ps | release-1.1, ef9b63f | missed |
-| Full-load power | (reported) | 170.2 mW at TT, 115.8 mW of it SRAM (sign-off power, workload run) | release-1.1, ef9b63f | reported |
+| Core skew | 80 ps with macro latency | 64.0 ps at SS, SRAM clock pins 38.4 ps (the SRAM views give no internal latency, so zero is counted) | fix-2, 60c58bd | met |
+| Insertion delay | 350 ps core, 420 ps control | 420.1 ps core (mean 386.0), 407.1 ps control at SS | fix-2, 60c58bd | core missed, out of reach (plan, section Clock tree); control met |
+| Idle power | at most 15% of full load | 14.18% (11.442 of 80.682 mW, TT, extracted) in fix-1 (62853ce) | fix-1, 62853ce | met |
+| Static IR drop | at most 3% per rail | 1.94% VDD, 2.13% VSS | fix-2, 60c58bd | met |
+| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF (worst 0.298, 0.292 and 0.308 ns); every port buffered | fix-2, 60c58bd | met |
+| Port register skew | at most 50 ps (sign-off clocks) | 26.1 ps | fix-2, 60c58bd | met |
+| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,103 pins over, worst 42.9 ps | fix-2, 60c58bd | met |
+| Full-load power | (reported) | 170.1 mW at TT (sign-off power, workload run) | fix-2, 60c58bd | reported |
 
 Release 1.0 (commit 42fdc27, runs/release-1.0.rst) missed skew by 138 ps,
 because one tap net of its H-tree crossed a trie macro and was routed round
@@ -133,8 +139,8 @@ Changes after the freeze, each with its reason:
 
 ## Signed off, closed and open
 
-Nothing is signed off: only SIGNOFF PASS is sign-off, and release 1.1 ends
-SIGNOFF OPEN.
+Nothing is signed off: only SIGNOFF PASS is sign-off, and fix-2 ends
+SIGNOFF FAIL on one setup path.
 
 Closed: the specification and interface (doc/), the review table, the full
 RTL with all 23 macros at size, the self-checking testbench and reference
@@ -143,38 +149,47 @@ model with 100% line and branch coverage, the constraints for `func` and
 scan stitching by placement into sixteen chains with a buffer at every scan
 input, the designed `core_clk` tree (flow/clock_tree.tcl), global and
 detailed routing without overflow or violations, the ECO on the routed
-database, fill, GDS and the hand-off views, all rebuilt by `make signoff`.
-In release-1.1, 24 sign-off checks pass, among them gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, drc,
-lvs, corners and parasitics, hold is met in both modes at every corner, the
-port registers lie within 26.1 ps, and so do the scan shift simulation
-through all sixteen chains, the hold buffer and SLVT figures, the four-state
-reset check in both orders of reset release, the clock skew (64.0 ps) and
-idle power (14.17%).
+database and the fix round on its extraction, fill, GDS and the hand-off
+views, all rebuilt by `make signoff`. In fix-2, 26 sign-off checks pass,
+among them gatesim, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, power, ir, drc, lvs, corners, parasitics, electrical (slew)
+and clocks (clock slew 42.9 ps at worst, port registers within 26.1 ps);
+hold is met in both modes at every corner. The scan shift simulation
+through all sixteen chains, the hold buffer and SLVT figures, the views with
+their read-backs, the clock skew (64.0 ps) and, in fix-1, idle power
+(14.18%) and the four-state reset check in both orders pass.
 
-Open, with their figures in signoff/pending and runs/release-1.1.rst:
+Open, with their figures in signoff/pending and runs/release-1.2.rst:
 
-- Setup at SS, -9.5 ps on one endpoint, the carry chain of the
-  `u_stats.headers_in` counter from `u_ingress.hdr_valid_s1`.
-- Slew: 13 pins over 0.32 ns at SS (worst 0.355 ns), 3 at TT, 1 at FF.
-- Clock slew at TT: 9 register clock pins over 60 ps (worst 65.7 ps).
-  These three are small enough for an ECO step on the routed database
-  (leaf buffer sizing, a load split on the slow nets); none is written yet.
+- Setup at SS, -0.3 ps on one endpoint in fix-2 (+0.4 ps in fix-1), the
+  carry chain of the `u_stats.headers_in` counter from
+  `u_ingress.hdr_valid_s1`. The fix step read +10.4 ps there after its
+  repair with a 10 ps margin, since it reads the nets of the cells it swaps
+  by their pins alone; af7b5a9 raises the margin to 30 ps, and its run had
+  not finished.
 - Core insertion delay, 420.1 ps against 350 ps. Ten stages from the
   south-edge pin to a flip-flop cost 20 to 60 ps each at SS, so the target
   is out of reach for this pin and outline; this tree is the fourth designed
   attempt. Control insertion (407.1 ps) meets 420 ps.
-- release-1.1 is not one uninterrupted run: the ECO route of ef9b63f
-  stopped on a pin without access, and the run was resumed at fbb53d9 in the
-  same build folder (runs/release-1.1.rst). A `make signoff` from a clean
-  checkout of fbb53d9 has not been run.
+- No release figure comes from one `make signoff` from a clean checkout:
+  the flow and ECO stages are release-1.1's (resumed once at fbb53d9), and
+  the fix rounds ran on them with the ECO targets kept (`make -o eco -o
+  final`). A clean run of the whole chain takes about four hours here.
+- The fix route stops once on DRT-1231 at `_147862_/SI` and `_147958_/SI`
+  on this database, and the retry costs one more route of about 17 minutes.
+- With the flow's extraction and the SDC's output load, `scan_out[3]`,
+  `scan_out[1]` and `scan_out[0]` read 0.414, 0.378 and 0.320 ns of slew at
+  SS (a probe with OpenSTA, outside the project's scripts); sign-off's slew
+  check does not count output ports, and the scan outputs are not
+  buffered to that load.
 - The timing models give the AXI4-Lite arcs against `core_clk`, because the
   timer's model writer writes arcs only against clocks on input ports. The
   top must define `ctl_clk_out` as a generated clock at the block pin
   (ULCL slice integration notes, section Hand-off views).
 - The pin order is offered to the chip top and not yet accepted.
 - doc/pin_table.txt and the release figures of doc/integration.rst are
-  still those of release-1.0.
+  still those of release-1.0 (the pin table of fix-2's database, made by
+  `make pin-table`, has the same rows).
 - Mutants 17 and 28 (clock gates held open) and 94 (bit 27 of a 32-bit
   counter) survive the bench. The bench may not reach inside the design, and
   every port of the design was seen equal, cycle by cycle, with 17 and 28 in

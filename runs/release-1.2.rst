@@ -100,3 +100,76 @@ its repair with a margin of 10 ps: the nets of the cells it swaps are
 rerouted and read by their pins alone in the session, so the margin is not
 what sign-off sees. Commit af7b5a9 raises the fix step's setup margin to
 30 ps.
+
+fix-2 results
+=============
+
+fix-2 ends ``SIGNOFF FAIL ulcl (not signed off): 26 passed; failed: slack``
+(runs/reports/fix-2-signoff.txt; worst paths in runs/reports/fix-2-paths.txt,
+clock report in runs/reports/fix-2-clock.txt, pictures
+runs/fix-2-routed.png and runs/fix-2-congestion.png). The own checks all
+pass but the clock report, which fails on core insertion delay alone: scan
+shift (16 chains), design figures, four-state in both orders, views and
+their read-backs, idle power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.1 (ef9b63f)
+     - fix-1 (62853ce)
+     - fix-2 (60c58bd)
+   * - Setup at SS
+     - -9.5 ps, 1 endpoint
+     - +0.4 ps
+     - -0.3 ps, 1 endpoint
+   * - Hold, worst (FF)
+     - +8.0 ps
+     - +6.3 ps
+     - +5.2 ps
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 13 / 3 / 1 pins
+     - 13 / 3 / 1 pins
+     - 0 / 0 / 0 (worst 0.298 / 0.292 / 0.308 ns)
+   * - Clock slew at TT, worst register pin
+     - 65.7 ps, 9 over 60
+     - 42.9 ps
+     - 42.9 ps
+   * - Port register skew (sign-off, SS)
+     - 26.1 ps
+     - 26.2 ps
+     - 26.1 ps
+   * - Skew at SS, all sinks and SRAM clock pins
+     - 64.0 and 38.3 ps
+     - 64.1 and 38.3 ps
+     - 64.0 and 38.4 ps
+   * - Latest sink at SS, core and control
+     - 420.1 and 407.1 ps
+     - 420.2 and 407.2 ps
+     - 420.1 and 407.1 ps
+   * - Static IR drop, VDD and VSS
+     - 1.96%, 2.14%
+     - 1.95%, 2.14%
+     - 1.94%, 2.13%
+   * - Idle power over full load
+     - 14.17%
+     - 14.18%
+     - 14.19% (11.443 of 80.652 mW)
+   * - Full-load power (sign-off)
+     - 170.2 mW
+     - 170.2 mW
+     - 170.1 mW
+   * - Logic cells, SLVT share, hold buffers
+     - 95,806, 3.74%, 4.46%
+     - 95,805, 3.75%, 4.46%
+     - 95,827, 3.75%, 4.46%
+
+The split moved the clock of 9 ``u_table_port.read_word`` flip-flops a few
+picoseconds earlier, and hold at FF from them fell from +8.0 to +6.3 ps
+(fix-1) and +5.2 ps (fix-2, ``read_word[347]`` into
+``u_rewrite.template_staged[449]``); it is met.
+
+With the flow's extraction and the SDC's output load, a probe with OpenSTA
+(outside the project's scripts) read ``scan_out[3]``, ``scan_out[1]`` and
+``scan_out[0]`` at 0.414, 0.378 and 0.320 ns of slew at SS on fix-2's
+database. Sign-off's slew check does not count output ports.

@@ -324,3 +324,24 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after detailed routing and after the ECO route; sign-off drc passes
      - 13,839 logic cells and 51,055 macros
      - `release-1.1 <release-1.1.rst>`_
+   * - fix-1
+     - 62853ce
+     - fix round on release-1.1's ECO database (`make -o eco -o final
+       fix`), whole sign-off, own checks
+     - +0.4 (sign-off, SS, extracted)
+     - 0
+     - +6.3 at FF, met everywhere
+     - 0
+     - 0 after the fix route (one retry after DRT-1231); sign-off drc passes
+     - 13,839 logic cells and 51,055 macros
+     - `release-1.2 <release-1.2.rst>`_
+   * - fix-2
+     - 60c58bd
+     - as fix-1, with slew repeaters; sign-off and own checks side by side
+     - -0.3 (sign-off, SS, extracted)
+     - -0.0003
+     - +5.2 at FF, met everywhere
+     - 0
+     - 0 after the fix route (one retry after DRT-1231); sign-off drc passes
+     - 13,842 logic cells and 51,055 macros
+     - `release-1.2 <release-1.2.rst>`_

@@ -9,9 +9,9 @@ with the outer header of that branch, its lengths and IPv4 checksum filled
 in. It is one flat block, `ulcl`, on the ASAP7 PDK at a 1.0 GHz core clock,
 with 23 SRAM macros and an AXI4-Lite control port at 500 MHz.
 
-![Routed design of release 1.1, each unit in its own colour](runs/release-1.1-routed.png)
+![Routed design of run fix-2, each unit in its own colour](runs/fix-2-routed.png)
 
-The picture is the routed design of release 1.1 (run release-1.1), drawn by
+The picture is the routed design of run fix-2 (release 1.2), drawn by
 `make picture-final`, macros outlined: the trie row along the north edge
 with the context table at its east end, the prefix banks in the south-west,
 the four hold macros in one column on the east edge and the template pair in
@@ -19,7 +19,7 @@ the north-east corner. Cells are coloured by unit: ingress blue, extract
 orange, trie levels green, source match cyan, result store purple, egress
 red, rewrite pink, table port olive, control registers grey, repair, clock
 and fill cells light grey. The congestion picture of the same run is
-runs/release-1.1-congestion.png.
+runs/fix-2-congestion.png.
 
 ## Release 1.2
 

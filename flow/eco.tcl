@@ -446,11 +446,14 @@ if {$step eq "fix"} {
   ulcl_split_leaves 55.0
   ulcl_slew_repeaters 300
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose
-  # 30 ps: with a margin of 10 ps the session read +10.4 ps after repair, and
-  # sign-off read +0.4 ps (run fix-1) and -0.3 ps (release-1.2) on the same
-  # counter path, since the nets of the swapped cells are rerouted and read
-  # here by their pins alone
-  repair_timing -setup -setup_margin 30 -skip_last_gasp -verbose
+  # With a margin of 10 ps the session read +10.4 ps after repair, and
+  # sign-off read +0.4 ps (run fix-1) and -0.3 ps (fix-2) on the same counter
+  # path, since the nets of the cells that repair changes are rerouted and
+  # read here by their pins alone. A margin of 30 ps (commit af7b5a9) read
+  # +30.2 ps here and -1.5 ps after its route (OpenSTA on the flow's
+  # extraction), with 33 cells resized where 10 ps resized 3, so the margin
+  # stays at 10 ps.
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
 } elseif {$step eq "setup"} {
   # Slew, capacitance and fanout to the Liberty limits with margin; long wires
   # are left alone (every routed net is within the die's 428 um).

@@ -2,11 +2,14 @@
 release-1.2
 ===========
 
-Run release-1.2 is the fix round of commit af7b5a9 (``make fix``, flow
-variant ``fix``) on the ECO database of run release-1.1, followed by the
-whole sign-off and the own checks on its result. Runs fix-1 (commit
-62853ce, no slew repeaters) and fix-2 (commit 60c58bd, setup margin 10 ps)
-are the two fix rounds before it, run the same way.
+This record holds the three fix rounds (``make fix``, flow variant ``fix``)
+run on the ECO database of run release-1.1: fix-1 (commit 62853ce, no slew
+repeaters), fix-2 (commit 60c58bd, repeaters, setup margin 10 ps) and fix-3
+(commit af7b5a9, setup margin 30 ps). Release 1.2's figures are fix-2's,
+with the whole sign-off and the own checks on its result; fix-3 was stopped
+after its final report, and commit ea97dcc sets the margin back to 10 ps,
+so the fix round of the release commit is fix-2's (its flow/eco.tcl differs
+from 60c58bd's by a comment).
 
 How it was run
 ==============
@@ -24,7 +27,7 @@ diff, not rerun). Only the fix round, the sign-off run and the own checks
 ran at the new commits::
 
   make -o eco -o final fix NUM_CORES=14          (fix-1, in release-1.1's clone at 62853ce)
-  make -o eco -o final fix NUM_CORES=10          (fix-2 and release-1.2, clones of 60c58bd
+  make -o eco -o final fix NUM_CORES=10          (fix-2 and fix-3, clones of 60c58bd
                                                  and af7b5a9 whose base and eco results
                                                  are release-1.1's)
   make -k -o eco -o final -o fix NUM_CORES=12 CLOCK_ODB=... CLOCK_SPEF=... \
@@ -32,7 +35,7 @@ ran at the new commits::
        clock-report idle-power fourstate picture-final
 
 The recipe of ``make signoff`` is the last line with ``-o`` added; in fix-2
-and release-1.2 the sign-off run (``signoff-run``) and the own checks ran as
+the sign-off run (``signoff-run``) and the own checks ran as
 two ``make`` commands side by side. So
 neither run is one ``make signoff`` from a clean checkout of the final
 commit; that run has not been made.
@@ -98,8 +101,8 @@ mode), and setup at SS misses by 0.3 ps (-0.000293 ns) on the same counter
 path into ``u_stats.headers_in[31]``. The fix step had read +10.4 ps after
 its repair with a margin of 10 ps: the nets of the cells it swaps are
 rerouted and read by their pins alone in the session, so the margin is not
-what sign-off sees. Commit af7b5a9 raises the fix step's setup margin to
-30 ps.
+what sign-off sees. Commit af7b5a9 raised the fix step's setup margin to
+30 ps (fix-3).
 
 fix-2 results
 =============
@@ -173,3 +176,24 @@ With the flow's extraction and the SDC's output load, a probe with OpenSTA
 (outside the project's scripts) read ``scan_out[3]``, ``scan_out[1]`` and
 ``scan_out[0]`` at 0.414, 0.378 and 0.320 ns of slew at SS on fix-2's
 database. Sign-off's slew check does not count output ports.
+
+fix-3 (af7b5a9)
+===============
+
+With a setup margin of 30 ps the ``fix`` step resized 33 cells (11 up, 22
+Vt) where fix-2 resized 3, and read +30.2 ps after its repair. The nets
+around the two pins that stopped fix-1 and fix-2 (``_147862_/SI``,
+``_147958_/SI``) were listed before the first attempt with the script's own
+command (605 nets), and ``fix_route`` unrouted 2,475 nets and ended with 0
+violations in one attempt (26 minutes beside fix-2's sign-off). On its final
+report's extraction, OpenSTA at SS with the functional constraints (a probe
+outside the project's scripts, which on fix-2's database reads the same
+-0.29 ps as sign-off) read -1.46 ps on the same counter path into
+``u_stats.headers_in[31]``. The run was stopped there, without sign-off;
+commit ea97dcc sets the margin back to 10 ps.
+
+The larger margin does not reach the path, because the nets of every cell
+that repair changes lose their wires and are read in the session by their
+pins alone, and are then routed anew. What is left to try: keep the wires
+of cells whose Vt alone changes (same footprint and pins), or give the
+unrouted nets estimated parasitics in the session.

@@ -345,3 +345,14 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after the fix route (one retry after DRT-1231); sign-off drc passes
      - 13,842 logic cells and 51,055 macros
      - `release-1.2 <release-1.2.rst>`_
+   * - fix-3
+     - af7b5a9
+     - as fix-2 with a setup margin of 30 ps; stopped after the final report,
+       no sign-off
+     - -1.5 (OpenSTA probe, SS, flow's extraction)
+     - -0.0015
+     - not read
+     - 0
+     - 0 after the fix route (nets around the two DRT-1231 pins listed ahead)
+     - not read
+     - `release-1.2 <release-1.2.rst>`_

@@ -23,7 +23,7 @@ runs/fix-2-congestion.png.
 
 ## Release 1.2
 
-Release 1.2 adds the fix round (`make fix`, variant `fix`): after the ECO
+Release 1.2 is commit ea97dcc and its records. It adds the fix round (`make fix`, variant `fix`): after the ECO
 and its final report, a second repair round at SS on the ECO's database with
 that report's extraction, in which every net has its wires. Run fix-2
 (runs/release-1.2.rst) is the fix round of commit 60c58bd on the ECO
@@ -35,9 +35,10 @@ clean checkout of ef9b63f, resumed at fbb53d9 for the ECO route
 (release-1.1). **The design is not signed off.** fix-2 ends `SIGNOFF FAIL
 ulcl (not signed off): 26 passed; failed: slack`: setup at SS misses by
 0.3 ps on one endpoint; slew, clock slew, port skew, hold, IR drop, DRC and
-LVS pass. Commit af7b5a9 raises the fix step's setup margin from 10 to
-30 ps for that path; its run (release-1.2) was not finished when this was
-written. The own clock report fails on core insertion delay alone, which
+LVS pass. A fix round with a setup margin of 30 ps (af7b5a9, run fix-3)
+read -1.5 ps on that path with the flow's extraction, and the margin is back
+at 10 ps (ea97dcc), so the release commit's fix round is fix-2's. The own
+clock report fails on core insertion delay alone, which
 stays listed with its cause. A `make signoff` from a clean checkout of the
 release commit has not been run: it takes about four hours here.
 
@@ -164,9 +165,11 @@ Open, with their figures in signoff/pending and runs/release-1.2.rst:
 - Setup at SS, -0.3 ps on one endpoint in fix-2 (+0.4 ps in fix-1), the
   carry chain of the `u_stats.headers_in` counter from
   `u_ingress.hdr_valid_s1`. The fix step read +10.4 ps there after its
-  repair with a 10 ps margin, since it reads the nets of the cells it swaps
-  by their pins alone; af7b5a9 raises the margin to 30 ps, and its run had
-  not finished.
+  repair with a 10 ps margin, since it reads the nets of the cells that
+  repair changes by their pins alone, and they are then routed anew. A
+  30 ps margin (fix-3) read -1.5 ps. Not yet tried: keeping the wires of
+  cells whose Vt alone changes, or estimated parasitics for the unrouted
+  nets in the session.
 - Core insertion delay, 420.1 ps against 350 ps. Ten stages from the
   south-edge pin to a flip-flop cost 20 to 60 ps each at SS, so the target
   is out of reach for this pin and outline; this tree is the fourth designed

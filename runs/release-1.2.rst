@@ -65,12 +65,14 @@ fix-1 (62853ce)
 
 The ``fix`` step split the one leaf (9 of its 32 flip-flops to a copy of the
 buffer at (364.7, 224.5) um), ``repair_design`` inserted 4 buffers for 30
-nets and ``repair_timing`` swapped the Vt of 3 cells. The ``fix_route``
-step stopped in its second iteration with DRT-1231 on ``_147862_/SI`` and
-``_147958_/SI``; the nets of the cells within 3 um of those pins were listed
-with the script's own command (flow/eco_unblock.tcl, 605 nets) and the
-route run again, which ended with 0 violations (804 nets unrouted, 17
-minutes). Final report and GDS took 6 minutes.
+nets and ``repair_timing`` swapped the Vt of 3 cells. In a trial of the
+same step on a copy of this database, ``fix_route`` stopped in its second
+iteration with DRT-1231 on ``_147862_/SI`` and ``_147958_/SI``. In fix-1 its
+first attempt was therefore stopped by hand, the nets of the cells within
+3 um of those pins were listed with the script's own command
+(flow/eco_unblock.tcl, 605 nets), and ``make fix`` was run again; the route
+ended with 0 violations (804 nets unrouted, 17 minutes). Final report and
+GDS took 6 minutes.
 
 Sign-off: ``SIGNOFF FAIL ulcl (not signed off): 24 passed; failed: slack,
 clocks; open: electrical``. Slack and clocks failed only because their

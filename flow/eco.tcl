@@ -17,9 +17,11 @@
 # final database of the eco variant and that variant's final report's
 # extraction, in which every net has its wires:
 #
-#   fix         slow corner, functional constraints: splits each clock leaf
-#               whose farthest register clock pin is over 55 ps of slew, then
-#               repair_design and repair_timing -setup
+#   fix         slow corner, functional constraints: swaps the RVT and LVT
+#               cells of register paths under 20 ps of setup slack to SLVT in
+#               place, splits each clock leaf whose farthest register clock
+#               pin is over 55 ps of slew, then repair_design and
+#               repair_timing -setup
 #   fix_route   as route, for the cells that fix changed
 #
 # The fix round exists because the repair steps see the nets that an earlier
@@ -425,6 +427,114 @@ proc ulcl_slew_repeaters {limit} {
   set_max_transition 320 [current_design]
 }
 
+# The library cell of the same footprint in SLVT. ASAP7's RVT, LVT and SLVT
+# cells of one name share their LEF outline and pin shapes and differ only in
+# the threshold implant layers, so a swap between flavours in place keeps
+# every wire and its extraction.
+proc ulcl_footprint {name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {} name
+  return $name
+}
+
+# Setup by threshold swap, before any change that unroutes a net: for each
+# endpoint under $margin ps whose path starts at a register, every RVT or LVT
+# cell of the data path from the endpoint back to the launching register's
+# output, hold buffers (HB*) apart, takes its SLVT twin in place, and the
+# endpoints are read again until none under $margin ps has such a cell left.
+# Nothing moves and no net loses its wires, so the slack read here is read on
+# the base database's extraction. In fix-1 and fix-2, repair_timing sized the counter path
+# u_ingress.hdr_valid_s1 to u_stats.headers_in[31] to +0.4 ps and +10.4 ps
+# here, and sign-off read +0.4 ps and -0.3 ps, since the resized cells' nets
+# were rerouted after the session and read by their pins alone.
+proc ulcl_vt_swap {margin limit} {
+  set db [ord::get_db]
+  set outputs [dict create]
+  foreach pin [all_registers -output_pins] {
+    dict set outputs [get_full_name $pin] 1
+  }
+  set swapped 0
+  set paths 0
+  set ports 0
+  set done 0
+  while {!$done} {
+    set done 1
+    # endpoint names first: a swap invalidates the path ends found before it
+    set names {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      lappend names [get_full_name [$end pin]]
+    }
+    foreach to $names {
+      # slack now, after the swaps on the paths before this one
+      set pin [sta::get_port_pin_error pin $to]
+      set end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+      if {$end eq ""} {
+        error "ULCL ECO fix: no path to $to"
+      }
+      set slack [expr {[$end slack] * 1e12}]
+      if {$slack >= $margin} {
+        continue
+      }
+      set pins [[$end path] pins]
+      set cells {}
+      set start ""
+      foreach point [lrange $pins 1 end] {
+        set name [get_full_name $point]
+        if {[$point is_top_level_port]} {
+          set start port
+          break
+        }
+        if {[dict exists $outputs $name]} {
+          set start register
+          break
+        }
+        set inst [$::block findInst [get_full_name [$point instance]]]
+        if {$inst eq "NULL"} {
+          error "ULCL ECO fix: instance of pin $name not found"
+        }
+        set old [[$inst getMaster] getName]
+        # hold buffers keep their threshold: their delay is what hold repair put there
+        if {[regexp {_ASAP7_75t_(R|L)$} $old] && ![string match HB* $old] && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+      }
+      if {$start eq ""} {
+        error "ULCL ECO fix: path to $to has no launching register or input port"
+      }
+      # Input paths keep their cells: their hold at the fast corner rests on
+      # the same cells, and this session times only the slow corner
+      if {$start eq "port"} {
+        incr ports
+        continue
+      }
+      if {[llength $cells] == 0} {
+        puts "ULCL ECO fix: $to at [format %.1f $slack] ps has no RVT or LVT cell left on its path"
+        continue
+      }
+      foreach inst $cells {
+        set old [[$inst getMaster] getName]
+        set new [$db findMaster [ulcl_footprint $old]_ASAP7_75t_SL]
+        if {$new eq "NULL"} {
+          error "ULCL ECO fix: no SLVT twin of $old"
+        }
+        if {[$new getWidth] != [[$inst getMaster] getWidth] || [$new getHeight] != [[$inst getMaster] getHeight]} {
+          error "ULCL ECO fix: [$new getName] differs from $old in size"
+        }
+        $inst swapMaster $new
+        incr swapped
+      }
+      incr paths
+      set done 0
+      set now [expr {[[lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] slack] * 1e12}]
+      puts "ULCL ECO fix: $to at [format %.1f $slack] ps: [llength $cells] cells to SLVT in place, now [format %.1f $now] ps"
+      if {$swapped > $limit} {
+        error "ULCL ECO fix: over $limit cells swapped to SLVT"
+      }
+    }
+  }
+  puts "ULCL ECO fix: $swapped cells on $paths register paths swapped to SLVT in place ($ports input paths under $margin ps left alone),\
+    worst setup [format %.1f [worst_slack -max]] ps"
+}
+
 # Every instance's place and master, every net's pins
 array set place {}
 array set master {}
@@ -443,6 +553,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 if {$step eq "fix"} {
+  ulcl_vt_swap 20.0 200
   ulcl_split_leaves 55.0
   ulcl_slew_repeaters 300
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose
@@ -452,7 +563,10 @@ if {$step eq "fix"} {
   # read here by their pins alone. A margin of 30 ps (commit af7b5a9) read
   # +30.2 ps here and -1.5 ps after its route (OpenSTA on the flow's
   # extraction), with 33 cells resized where 10 ps resized 3, so the margin
-  # stays at 10 ps.
+  # stays at 10 ps. The threshold swap before it leaves repair_timing little
+  # to do on register paths: on release-1.1's ECO database it swapped 46 cells on
+  # 8 paths and read u_stats.headers_in[31] at +28.3 ps (was -9.5 ps), and
+  # repair_timing then resized one cell.
   repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
 } elseif {$step eq "setup"} {
   # Slew, capacitance and fanout to the Liberty limits with margin; long wires
@@ -470,8 +584,8 @@ if {$step eq "fix"} {
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists place($name)] && $master($name) eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[info exists place($name)] && [ulcl_footprint $master($name)] eq [ulcl_footprint [[$inst getMaster] getName]]
+      && $place($name) eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -492,7 +606,7 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists place($name)] || $place($name) ne [$inst getLocation]
-      || $master($name) ne [[$inst getMaster] getName]} {
+      || [ulcl_footprint $master($name)] ne [ulcl_footprint [[$inst getMaster] getName]]} {
     lappend touched $inst
   }
 }
@@ -546,7 +660,7 @@ foreach net [$block getNets] {
     set iname [$inst getName]
     lappend list "$iname/[[$iterm getMTerm] getName]"
     if {![info exists place($iname)] || $place($iname) ne [$inst getLocation]
-        || $master($iname) ne [[$inst getMaster] getName]} {
+        || [ulcl_footprint $master($iname)] ne [ulcl_footprint [[$inst getMaster] getName]]} {
       set own 1
     } elseif {[info exists neighbour($iname)]} {
       set near 1

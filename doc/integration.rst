@@ -8,8 +8,8 @@ session lookup on the west and egress encapsulation on the east. The outline
 was fixed at RTL freeze, commit 35eb53c. Signals use M1 to M7 inside the
 block, and M8 and M9 carry its power mesh, so you must not route top-level
 signals over it on M8 or M9. The ports and their behaviour are specified in
-the ULCL slice interface. The block is not yet signed off (see Known
-limits).
+the ULCL slice interface. The block is signed off in run release-1.3
+(release 1.3, commit 573c34c); what it leaves open is under Known limits.
 
 
 Ports and budgets
@@ -52,8 +52,8 @@ Pin order
 
 The pin order below is offered to the chip top and has not yet been accepted.
 The exact coordinates of every pin are in the pin table delivered with the
-block (``make pin-table``, committed as doc/pin_table.txt from the ECO database
-of run release-1.0). Both header
+block (``make pin-table``, committed as doc/pin_table.txt from the final
+database of run release-1.3). Both header
 edges have the same order from south to north, so session lookup and egress
 can route to the block without crossings:
 
@@ -105,9 +105,9 @@ re-time the bus on ``core_clk``. The master may use 1,000 ps from a
 ``ctl_clk_out`` edge at the pin to deliver an input to the block pin, and the
 block delivers its outputs within 1,000 ps of that edge.
 
-In run release-1.0 ``ctl_clk_out`` leaves its pin 410.1 ps after ``core_clk``
-at SS (329.3 ps at TT, 286.6 ps at FF), and the ``ctl_clk`` registers are
-clocked at 432.0 ps on average at SS.
+In run release-1.3 ``ctl_clk_out`` leaves its pin 376.4 ps after ``core_clk``
+at SS (297.4 ps at TT, 255.5 ps at FF), and the ``ctl_clk`` registers are
+clocked at 384.8 ps on average at SS.
 
 ``ctl_clk_out`` stops while a core reset is in effect and restarts two
 ``core_clk`` edges after the reset ends. In the ``shift`` mode ``scan_en``
@@ -160,7 +160,7 @@ Power
 =====
 
 The block power pins, VDD and VSS, are the block's M9 straps (20 of each in
-run release-1.0). Connect them from the top-level mesh over the whole block, not at
+run release-1.3). Connect them from the top-level mesh over the whole block, not at
 its edges only, because the block's IR drop is judged with every M9 pin held
 at the supply.
 
@@ -183,10 +183,11 @@ M5 over SRAMs   0.12        0.072         5.4         macro grid from the SRAMs'
 The specification limits static IR drop to 3% per rail, and the drop of the
 top-level grid adds to the drop inside the block. The block is planned to take
 at most 2% from its M9 pins to the farthest cell, which leaves 1% for the
-top-level grid from the supply to those pins. The block drop in run release-1.0 is 1.93% on VDD and 2.09% on VSS, on the
-ECO's database with the workload's activity. VSS is 0.09% over the 2% planned
+top-level grid from the supply to those pins. The block drop in run
+release-1.3 is 1.95% on VDD and 2.15% on VSS, on the final database with
+the workload's activity (sign-off ``ir``). VSS is 0.15% over the 2% planned
 for the block, so the top-level grid must keep its own share of the VSS drop
-to 0.91%. The IR
+to 0.85%. The IR
 assumption for the macros is 5 mW for each ``fakeram7_2048x39`` and 3 mW for
 each other macro, 87 mW in all, 45 mW of it along the trie row at the top of
 the block.
@@ -220,7 +221,7 @@ the AXI4-Lite budgets of the functional mode kept. The AXI4-Lite master still
 runs on ``ctl_clk_out``.
 
 In the models ``ctl_clk_out`` is an output with an arc from ``core_clk``
-(396 ps to its rising edge at SS with a 5.76 fF load), not a clock. You must
+(364 ps to its rising edge at SS with a 5.76 fF load in run release-1.3), not a clock. You must
 define it as a generated clock at the block pin, divided by 2 from
 ``core_clk`` with edges 1, 2 and 5, and time the AXI4-Lite paths over two
 ``core_clk`` cycles. The block samples its
@@ -252,8 +253,8 @@ report of the placed design.
 Clock arrivals
 ==============
 
-These are the arrivals of ``core_clk`` in run release-1.0 (release 1.0,
-commit 42fdc27), in ps after the edge at the ``core_clk`` pin, from ``make
+These are the arrivals of ``core_clk`` in run release-1.3 (release 1.3,
+commit 573c34c), in ps after the edge at the ``core_clk`` pin, from ``make
 clock-report`` on the final database with its extraction. Each SRAM arrival
 is its clock pin plus the macro's own clock latency, which is zero for all
 three macros, because their views give none.
@@ -261,30 +262,30 @@ three macros, because their views give none.
 =======================================  =====  =====  =====
 Sinks                                    SS     TT     FF
 =======================================  =====  =====  =====
-Flip-flops, mean                         421.7  345.5  306.5
-Trie level 0                             375.3  301.0  262.0
-Trie level 1                             369.0  301.2  266.0
-Trie level 2                             376.9  302.6  263.7
-Trie level 3                             357.9  289.6  254.7
-Trie level 4                             377.7  303.5  264.6
-Trie level 5                             365.8  297.5  262.5
-Trie level 6                             417.2  337.5  295.6
-Trie level 7                             429.3  345.8  302.2
-Context                                  416.7  337.0  295.1
-Prefix bank 0                            367.5  299.9  264.8
-Prefix bank 1                            368.3  300.5  265.3
-Prefix bank 2                            366.3  299.6  264.9
-Prefix bank 3                            366.2  299.4  264.7
-Prefix bank 4                            356.9  288.6  253.7
-Prefix bank 5                            357.9  289.5  254.4
-Prefix bank 6                            365.6  297.2  262.1
-Prefix bank 7                            365.2  296.8  261.9
-Template B0                              413.3  332.6  290.3
-Template B1                              413.1  332.4  290.2
-Hold H0                                  403.4  325.5  284.6
-Hold H1                                  412.0  331.6  289.7
-Hold H2                                  426.3  342.2  298.0
-Hold H3                                  426.5  342.3  298.2
+Flip-flops, mean                         385.7  311.0  272.0
+Trie level 0                             380.6  306.1  266.9
+Trie level 1                             376.3  302.2  263.0
+Trie level 2                             381.0  306.6  267.3
+Trie level 3                             376.3  301.6  262.1
+Trie level 4                             384.0  309.8  270.6
+Trie level 5                             373.5  299.0  259.7
+Trie level 6                             358.0  288.7  252.5
+Trie level 7                             375.8  302.7  264.8
+Context                                  363.0  293.2  256.6
+Prefix bank 0                            375.2  301.2  262.1
+Prefix bank 1                            376.2  302.0  262.7
+Prefix bank 2                            369.8  297.0  258.6
+Prefix bank 3                            369.5  296.6  258.1
+Prefix bank 4                            375.0  300.4  261.1
+Prefix bank 5                            375.6  300.9  261.5
+Prefix bank 6                            373.2  298.8  259.4
+Prefix bank 7                            373.3  298.8  259.4
+Template B0                              364.4  293.8  256.8
+Template B1                              363.8  293.3  256.3
+Hold H0                                  391.2  312.5  271.1
+Hold H1                                  395.4  314.9  272.5
+Hold H2                                  389.4  315.0  276.4
+Hold H3                                  386.1  311.7  273.0
 =======================================  =====  =====  =====
 
 The SRAM latencies come from typical-only views, so the SRAM arrivals at SS
@@ -294,28 +295,33 @@ and FF are estimates.
 Idle and full-load power
 ========================
 
-In run release-1.0 the block draws 12.591 mW idle and 82.286 mW at full load
-in its cells, so idle power is 15.30% of full load, over the specification's
-15%. Both figures are at the TT corner, with the parasitics extracted from
-the final database (the ECO's), and come from ``make idle-power``. Their
-activity is a simulation of the final netlist in two bench runs:
-``+test=idle`` (2,000 cycles with the clocks running and no header or
-register access) and ``+test=workload`` (400 headers back to back during
-table writes, from the first header offered to the last beat taken). The
-sign-off power check of the same run gives 171.8 mW at TT for the workload
-run, 115.8 mW of it in the SRAMs, whose power is only what their views
-state, so the SRAM share is an estimate.
+In run release-1.3 the block draws 11.446 mW idle and 80.656 mW at full load
+in its cells, so idle power is 14.19% of full load, within the
+specification's 15%. Both figures are at the TT corner, with the parasitics
+extracted from the final database (the fix round's), and come from ``make
+idle-power``. Their activity is a simulation of the final netlist in two
+bench runs: ``+test=idle`` (2,000 cycles with the clocks running and no
+header or register access) and ``+test=workload`` (400 headers back to back
+during table writes, from the first header offered to the last beat taken).
+The sign-off power check of the same run gives 170.1 mW at TT for the
+workload run, 115.8 mW of it in the SRAMs, whose power is only what their
+views state, so the SRAM share is an estimate.
 
 
 Known limits
 ============
 
-* The block is not signed off. In run release-1.0 setup at SS misses by
-  228.2 ps and hold at FF by 63.1 ps, core clock skew is 218.3 ps against
-  80 ps, insertion delay 573.2 ps at the latest sink against 350 ps, port
-  register skew 132.0 ps against 50 ps, clock slew at 11 registers exceeds
-  60 ps at TT, and idle power is 15.30% against 15%. Most of it comes from
-  one late tap of the clock tree, as the run record of release-1.0 explains.
+* Core clock insertion delay is 419.9 ps at the latest sink at SS in run
+  release-1.3, against 350 ps in the specification (mean 385.7 ps; control
+  407.8 ps meets 420 ps). Ten stages from the south-edge ``core_clk`` pin
+  to a flip-flop cost 20 to 60 ps each at SS. Skew (63.9 ps) and the port
+  register skew (25.9 ps) meet their limits, and the budgets above count
+  from the mean arrival, so the top level clocks its registers on the
+  other side of the header ports in step with the arrivals given here.
+* The scan outputs are not buffered to the 5 fF output load of the
+  constraints: ``scan_out[3]``, ``scan_out[1]`` and ``scan_out[0]`` have
+  0.414, 0.378 and 0.320 ns of slew at SS in run release-1.3. They are
+  used while shifting at 100 MHz.
 * The SRAM views are typical only. Every figure that rests on them at SS and
   FF is an estimate, among them the timing of paths through the SRAMs and the
   SRAM clock arrivals above.

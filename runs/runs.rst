@@ -356,3 +356,16 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after the fix route (nets around the two DRT-1231 pins listed ahead)
      - not read
      - `release-1.2 <release-1.2.rst>`_
+   * - release-1.3
+     - 573c34c (fix step of 8b71892)
+     - `make signoff` from a clean checkout in one invocation: GDS, ECO, fix
+       round with the SLVT swap in place, whole sign-off (SIGNOFF PASS),
+       views, own checks
+     - +14.3 (sign-off, SS, extracted)
+     - 0
+     - +6.8 at FF, met everywhere
+     - 0
+     - 0 after detailed routing, the ECO route and the fix route (each route
+       after the flow's in its second attempt, DRT-1231); sign-off drc passes
+     - 13,843 logic cells and 51,055 macros
+     - `release-1.3 <release-1.3.rst>`_

@@ -9,9 +9,9 @@ with the outer header of that branch, its lengths and IPv4 checksum filled
 in. It is one flat block, `ulcl`, on the ASAP7 PDK at a 1.0 GHz core clock,
 with 23 SRAM macros and an AXI4-Lite control port at 500 MHz.
 
-![Routed design of run fix-2, each unit in its own colour](runs/fix-2-routed.png)
+![Routed design of run release-1.3, each unit in its own colour](runs/release-1.3-routed.png)
 
-The picture is the routed design of run fix-2 (release 1.2), drawn by
+The picture is the routed design of run release-1.3 (release 1.3), drawn by
 `make picture-final`, macros outlined: the trie row along the north edge
 with the context table at its east end, the prefix banks in the south-west,
 the four hold macros in one column on the east edge and the template pair in
@@ -19,28 +19,37 @@ the north-east corner. Cells are coloured by unit: ingress blue, extract
 orange, trie levels green, source match cyan, result store purple, egress
 red, rewrite pink, table port olive, control registers grey, repair, clock
 and fill cells light grey. The congestion picture of the same run is
-runs/fix-2-congestion.png.
+runs/release-1.3-congestion.png (3 tiles with overflow 3 in the last global
+route pass that reported any; the final global route has none).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit ea97dcc and its records. It adds the fix round (`make fix`, variant `fix`): after the ECO
-and its final report, a second repair round at SS on the ECO's database with
-that report's extraction, in which every net has its wires. Run fix-2
-(runs/release-1.2.rst) is the fix round of commit 60c58bd on the ECO
-database of run release-1.1, with the whole sign-off and the own checks on
-its result, in a clone of 60c58bd whose flow and ECO results are
-release-1.1's. Every figure below comes from fix-2 unless its row names
-another. The flow and ECO stages under it come from `make signoff` from a
-clean checkout of ef9b63f, resumed at fbb53d9 for the ECO route
-(release-1.1). **The design is not signed off.** fix-2 ends `SIGNOFF FAIL
-ulcl (not signed off): 26 passed; failed: slack`: setup at SS misses by
-0.3 ps on one endpoint; slew, clock slew, port skew, hold, IR drop, DRC and
-LVS pass. A fix round with a setup margin of 30 ps (af7b5a9, run fix-3)
-read -1.5 ps on that path with the flow's extraction, and the margin is back
-at 10 ps (ea97dcc), so the release commit's fix round is fix-2's. The own
-clock report fails on core insertion delay alone, which
-stays listed with its cause. A `make signoff` from a clean checkout of the
-release commit has not been run: it takes about four hours here.
+Release 1.3 is commit 573c34c and its records. **The design signs off:**
+run release-1.3, one `make signoff` from a clean checkout of 573c34c with an
+empty build folder and an empty HOME on 12 threads, ends `SIGNOFF PASS ulcl:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(runs/release-1.3.rst, runs/reports/release-1.3-signoff.txt). No stage was
+resumed or kept: synthesis, the flow to GDS, the ECO, the fix round, the
+whole sign-off in both modes at SS, TT and FF, the views and the own checks
+all ran in that one invocation, and sign-off compared the project's copy
+of the locked limits (`lock` passes). Setup at SS is met by 14.3 ps, hold by 6.8 ps at
+FF. The own checks of the same run pass but one: scan shift
+through all sixteen chains, design figures (SLVT 3.80% of cells, hold
+buffers 4.46% of cell area), idle power (14.19%), four-state in both reset
+orders, and the views with their read-backs. The clock report fails on
+core insertion delay alone (419.9 ps against 350 ps; skew 63.9 ps meets
+80 ps), which stays listed in signoff/pending with its cause, so the
+`make signoff` target ends with an error from that report. Later commits
+change only records and documents: the run records, README, doc/ and the
+project's own insertion-delay row in signoff/pending.
+
+What changed from release 1.2 is the fix round's `fix` step (commit
+8b71892): before any repair, every RVT or LVT cell on a register path under
+20 ps of setup slack takes its 3.80% by count (3,644 cells), 4.15% by area twin in place, and cells changed only in
+threshold keep their nets' wires. The counter path `u_ingress.hdr_valid_s1`
+to `u_stats.headers_in[31]`, which missed by 0.3 ps in release 1.2, read
++27.5 ps in the session after the swap of two cells and +27.1 ps at
+sign-off, since nothing on it was rerouted.
 
 ## Targets
 
@@ -49,24 +58,24 @@ ULCL slice design specification).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.1, ef9b63f | met |
-| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.1, ef9b63f | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | -0.3 ps on 1 endpoint (`u_ingress.hdr_valid_s1` into `u_stats.headers_in[31]`, a 32-bit counter's carry chain); +0.4 ps in fix-1 (62853ce) | fix-2, 60c58bd | missed |
-| Hold, 10 ps, both modes | slack not negative | +5.2 ps at FF, +12.7 ps at TT, +14.9 ps at SS | fix-2, 60c58bd | met |
-| Cells | about 48,000 (estimate) | 84,416 synthesized, 95,806 placed, 95,827 final | release-1.1, ef9b63f; fix-2, 60c58bd | over the estimate, see below |
-| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.1, ef9b63f | met |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0, fix route 0, sign-off drc and lvs pass | release-1.1, ef9b63f / fbb53d9; fix-2, 60c58bd | met |
-| SLVT share | at most 32% of cells | 3.75% | fix-2, 60c58bd | met |
-| Hold buffers | under 10% of cell area | 4.46%, 8,475 cells | fix-2, 60c58bd | met |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals, M8 and M9 straps | release-1.1, ef9b63f | met |
-| Core skew | 80 ps with macro latency | 64.0 ps at SS, SRAM clock pins 38.4 ps (the SRAM views give no internal latency, so zero is counted) | fix-2, 60c58bd | met |
-| Insertion delay | 350 ps core, 420 ps control | 420.1 ps core (mean 386.0), 407.1 ps control at SS | fix-2, 60c58bd | core missed, out of reach (plan, section Clock tree); control met |
-| Idle power | at most 15% of full load | 14.18% (11.442 of 80.682 mW, TT, extracted) in fix-1 (62853ce) | fix-1, 62853ce | met |
-| Static IR drop | at most 3% per rail | 1.94% VDD, 2.13% VSS | fix-2, 60c58bd | met |
-| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF (worst 0.298, 0.292 and 0.308 ns); every port buffered | fix-2, 60c58bd | met |
-| Port register skew | at most 50 ps (sign-off clocks) | 26.1 ps | fix-2, 60c58bd | met |
-| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,103 pins over, worst 42.9 ps | fix-2, 60c58bd | met |
-| Full-load power | (reported) | 170.1 mW at TT (sign-off power, workload run) | fix-2, 60c58bd | reported |
+| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.3, 573c34c | met |
+| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.3, 573c34c | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | +14.3 ps (`u_rewrite.g_port_lane[23].select[3]` to `hdr_out_data[372]`), +20.2 ps between registers; +27.1 ps on the `u_stats.headers_in[31]` counter path that missed in release 1.2 | release-1.3, 573c34c | met |
+| Hold, 10 ps, both modes | slack not negative | +6.8 ps at FF, +12.7 ps at TT, +14.9 ps at SS in `func`; +6.8, +12.5 and +14.4 ps in `shift` | release-1.3, 573c34c | met |
+| Cells | about 48,000 (estimate) | 84,416 synthesized, 95,828 logic cells in the final database (design figures) | release-1.3, 573c34c | over the estimate, see below |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.3, 573c34c | met |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0 and fix route 0 (each in its second attempt, after DRT-1231), sign-off drc and lvs pass | release-1.3, 573c34c | met |
+| 3.80% by count (3,644 cells), 4.15% by area share | at most 32% of cells | 3.80% by count (3,644 cells), 4.15% by area | release-1.3, 573c34c | met |
+| Hold buffers | under 10% of cell area | 4.46% (617.8 um2), 8,475 cells | release-1.3, 573c34c | met |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,850 um on M7), M8 and M9 straps | release-1.3, 573c34c | met |
+| Core skew | 80 ps with macro latency | 63.9 ps at SS, SRAM clock pins 37.4 ps (the SRAM views give no internal latency, so zero is counted) | release-1.3, 573c34c | met |
+| Insertion delay | 350 ps core, 420 ps control | 419.9 ps core (mean 385.7), 407.8 ps control at SS | release-1.3, 573c34c | core missed, out of reach (plan, section Clock tree); control met |
+| Idle power | at most 15% of full load | 14.19% (11.446 of 80.656 mW, TT, extracted) | release-1.3, 573c34c | met |
+| Static IR drop | at most 3% per rail | 1.95% VDD, 2.15% VSS | release-1.3, 573c34c | met |
+| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.298, 0.290 and 0.306 ns); every port buffered | release-1.3, 573c34c | met |
+| Port register skew | at most 50 ps (sign-off clocks) | 25.9 ps `core_clk`, 18.7 ps `ctl_clk` at SS | release-1.3, 573c34c | met |
+| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,103 pins over, worst 41.1 ps | release-1.3, 573c34c | met |
+| Full-load power | (reported) | 170.1 mW at TT (sign-off power, workload run) | release-1.3, 573c34c | reported |
 
 Release 1.0 (commit 42fdc27, runs/release-1.0.rst) missed skew by 138 ps,
 because one tap net of its H-tree crossed a trie macro and was routed round
@@ -140,8 +149,9 @@ Changes after the freeze, each with its reason:
 
 ## Signed off, closed and open
 
-Nothing is signed off: only SIGNOFF PASS is sign-off, and fix-2 ends
-SIGNOFF FAIL on one setup path.
+Signed off: release 1.3 (commit 573c34c), run release-1.3, `SIGNOFF PASS`
+from one `make signoff` from a clean checkout. The README's targets table
+gives its figures.
 
 Closed: the specification and interface (doc/), the review table, the full
 RTL with all 23 macros at size, the self-checking testbench and reference
@@ -151,48 +161,40 @@ scan stitching by placement into sixteen chains with a buffer at every scan
 input, the designed `core_clk` tree (flow/clock_tree.tcl), global and
 detailed routing without overflow or violations, the ECO on the routed
 database and the fix round on its extraction, fill, GDS and the hand-off
-views, all rebuilt by `make signoff`. In fix-2, 26 sign-off checks pass,
-among them gatesim, equiv, rtl, structure, crossings, placement, macros,
+views, all rebuilt by `make signoff`. In release-1.3 all 28 sign-off checks
+that apply pass, among them slack (setup and hold in both modes at SS, TT
+and FF), gatesim, equiv, rtl, structure, crossings, placement, macros,
 grid, routing, power, ir, drc, lvs, corners, parasitics, electrical (slew)
-and clocks (clock slew 42.9 ps at worst, port registers within 26.1 ps);
-hold is met in both modes at every corner. The scan shift simulation
-through all sixteen chains, the hold buffer and SLVT figures, the views with
-their read-backs, the clock skew (64.0 ps) and, in fix-1, idle power
-(14.18%) and the four-state reset check in both orders pass.
+and clocks (clock slew 41.1 ps at worst, port registers within 25.9 ps).
+The scan shift simulation through all sixteen chains, the hold buffer and
+SLVT figures, the views with their read-backs, the clock skew (63.9 ps),
+idle power (14.19%) and the four-state reset check in both orders pass in
+the same run.
 
-Open, with their figures in signoff/pending and runs/release-1.2.rst:
+Open, with their figures in signoff/pending and runs/release-1.3.rst:
 
-- Setup at SS, -0.3 ps on one endpoint in fix-2 (+0.4 ps in fix-1), the
-  carry chain of the `u_stats.headers_in` counter from
-  `u_ingress.hdr_valid_s1`. The fix step read +10.4 ps there after its
-  repair with a 10 ps margin, since it reads the nets of the cells that
-  repair changes by their pins alone, and they are then routed anew. A
-  30 ps margin (fix-3) read -1.5 ps. Not yet tried: keeping the wires of
-  cells whose Vt alone changes, or estimated parasitics for the unrouted
-  nets in the session.
-- Core insertion delay, 420.1 ps against 350 ps. Ten stages from the
+- Core insertion delay, 419.9 ps against 350 ps. Ten stages from the
   south-edge pin to a flip-flop cost 20 to 60 ps each at SS, so the target
   is out of reach for this pin and outline; this tree is the fourth designed
-  attempt. Control insertion (407.1 ps) meets 420 ps.
-- No release figure comes from one `make signoff` from a clean checkout:
-  the flow and ECO stages are release-1.1's (resumed once at fbb53d9), and
-  the fix rounds ran on them with the ECO targets kept (`make -o eco -o
-  final`). A clean run of the whole chain takes about four hours here.
-- The fix route stops once on DRT-1231 at `_147862_/SI` and `_147958_/SI`
-  on this database, and the retry costs one more route of about 17 minutes.
+  attempt. Control insertion (407.8 ps) meets 420 ps. It is the project's
+  own figure (`make clock-report`), so `make signoff` ends with an error
+  from that report alone.
+- Both routes after the flow's own stop once on DRT-1231 in release-1.3:
+  the ECO route at `u_table_port.read_word[99]/D`, the fix route at
+  `u_rewrite.template_staged[281]/SE`. scripts/eco.sh lists the nets within
+  3 um of the pin and routes again, which costs one more route (37 minutes
+  for the ECO, 18 for the fix round).
 - With the flow's extraction and the SDC's output load, `scan_out[3]`,
   `scan_out[1]` and `scan_out[0]` read 0.414, 0.378 and 0.320 ns of slew at
-  SS (a probe with OpenSTA, outside the project's scripts); sign-off's slew
-  check does not count output ports, and the scan outputs are not
-  buffered to that load.
+  SS on release-1.3's database, as on fix-2's (a probe with OpenSTA,
+  `report_slews`, outside the project's scripts); sign-off's slew check does
+  not count output ports, and the scan outputs are not buffered to that
+  load. They are read only while shifting at 100 MHz.
 - The timing models give the AXI4-Lite arcs against `core_clk`, because the
   timer's model writer writes arcs only against clocks on input ports. The
   top must define `ctl_clk_out` as a generated clock at the block pin
   (ULCL slice integration notes, section Hand-off views).
 - The pin order is offered to the chip top and not yet accepted.
-- doc/pin_table.txt and the release figures of doc/integration.rst are
-  still those of release-1.0 (the pin table of fix-2's database, made by
-  `make pin-table`, has the same rows).
 - Mutants 17 and 28 (clock gates held open) and 94 (bit 27 of a 32-bit
   counter) survive the bench. The bench may not reach inside the design, and
   every port of the design was seen equal, cycle by cycle, with 17 and 28 in
@@ -223,7 +225,7 @@ run --early` on the placed database.
 rebuilds every stage from synthesis to GDS, runs the whole sign-off
 (`signoff-run`: both modes, SS, TT and FF, DRC and LVS) and then the
 project's own checks on the final database: the scan shift simulation
-(`scan-shift-final`), the hold buffer, SLVT and utilization figures
+(`scan-shift-final`), the hold buffer, 3.80% by count (3,644 cells), 4.15% by area and utilization figures
 (`design-figures`), the clock tree report (`clock-report`), idle power
 against full load (`idle-power`), the four-state reset check (`fourstate`)
 the routed and congestion pictures (`picture-final`), and writes and reads
@@ -232,12 +234,12 @@ even when an earlier one fails, and the target fails if any of them did.
 The final database is the fix round's on the ECO's database (`VARIANT=fix`,
 the default; `VARIANT=eco` takes the ECO's database before the fix round,
 `VARIANT=base` the flow's own). The sign-off run is recorded (`--record`,
-runs/signoff.csv). On 12 threads from a clean checkout of release 1.0 the
-target took 143 minutes: synthesis to placement 12, the clock tree with its
-repair 4, global routing 7, detailed routing 29 with a peak of 19.6 GB,
-fill, final report and GDS 7, the ECO 47, the sign-off run 21 and the own
-checks 16 (the views were not part of that commit's target, and took about
-8 minutes more). The clock report reads the final report's extraction (CLOCK_SPEF). Other
+runs/signoff.csv). On 12 threads from a clean checkout of release 1.3 the
+target took 242 minutes (run release-1.3): synthesis to placement 14, the clock tree
+with its repair 4, global routing 9, detailed routing 34 with a peak of
+19.9 GB, fill, final report and GDS 7, the ECO 83 (its route in two
+attempts), the fix round 38 (its route in two attempts), the sign-off run
+23 and the own checks with the views 29. The clock report reads the final report's extraction (CLOCK_SPEF). Other
 targets: `make place-timing`, `make place-report`, `make picture`, `make
 cts`, `make grt`.
 
@@ -267,7 +269,10 @@ ECO's final report, in which every net has its wires (variant `fix`, steps
 nets that an earlier step changed without parasitics, which left release-1.1
 with a setup miss that the setup step read as +19.3 ps and with slew misses
 on nets that the ECO route took round. The `fix` step, at SS with the
-functional constraints, splits each clock leaf whose farthest register
+functional constraints, first swaps every RVT and LVT cell on a register
+path under 20 ps of setup slack to its SLVT twin in place (same outline and
+pins, so the nets keep their wires and extraction; input paths and hold
+buffers are left alone), then splits each clock leaf whose farthest register
 clock pin reads over 55 ps of slew (a copy of the leaf buffer takes the far
 group of its flip-flops, so no stage is added), then runs `repair_design`
 and `repair_timing -setup`; `fix_route` routes the changed nets and their

@@ -168,6 +168,45 @@ From the same invocation (make.log lines as printed):
      - runs/release-1.3-routed.png, runs/release-1.3-congestion.png
      - drawn
 
+Hold cells by class, counted afterwards by scripts/hold_classes.tcl on the
+flow's final database (variant ``base``) and on the fix round's, with
+release-1.0's ECO figures beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Flow, after the tree
+     - Final (fix round)
+     - release-1.0, after the ECO
+   * - From an input port
+     - 237 cells, 17.3 um2
+     - 241 cells, 17.6 um2
+     - 329 cells, 24.0 um2
+   * - Register to register
+     - 2,501 cells, 182.3 um2
+     - 2,805 cells, 204.5 um2
+     - 3,282 cells, 239.3 um2
+   * - Scan hop (SI pins only)
+     - 1,484 cells, 108.2 um2
+     - 4,693 cells, 342.1 um2
+     - 5,700 cells, 415.5 um2
+   * - Into an SRAM
+     - 724 cells, 52.8 um2
+     - 724 cells, 52.8 um2
+     - 319 cells, 23.3 um2
+   * - To an output port
+     - 12 cells, 0.9 um2
+     - 12 cells, 0.9 um2
+     - 33 cells, 2.4 um2
+   * - Total
+     - 4,958 cells, 361.4 um2
+     - 8,475 cells, 617.8 um2
+     - 9,663 cells, 704.5 um2
+
+The ECO adds 4 cells on input paths; most of what it adds are scan hops
+(3,209 cells), which sign-off times in ``func`` with ``scan_en`` free.
+
 ``make pin-table`` was run afterwards on the same final database (with
 ``-o fix -o eco -o final``, so that nothing was remade): its 1,288 rows are
 those of doc/pin_table.txt, whose header now names this run.

@@ -212,8 +212,9 @@ The test command, which CI runs, is
 
 It takes about 21 minutes (1,271 s) from an empty build folder on 4 cores
 (clean clone of commit ed92ec2, empty HOME, machine otherwise idle); at
-62853ce it passed in 1,900 s at low priority beside a routing run, and at
-7f2426b in 1,395 s beside nothing else. It runs `signoff run signoff/ulcl.toml --only
+62853ce it passed in 1,900 s at low priority beside a routing run, at
+7f2426b in 1,395 s beside nothing else, and at 6b05fb4 in 1,379 s beside
+nothing else (`.ci/run` in a clean clone, empty HOME). It runs `signoff run signoff/ulcl.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its bad
 input, the flow through global placement, the floorplan and scan check and
 its bad inputs, the scan shift simulation through all sixteen chains and its

@@ -150,7 +150,7 @@ Changes after the freeze, each with its reason:
 ## Signed off, closed and open
 
 Signed off: release 1.3 (commit 573c34c), run release-1.3, `SIGNOFF PASS`
-from one `make signoff` from a clean checkout. The README's targets table
+from one `make signoff` from a clean checkout. The targets table above
 gives its figures.
 
 Closed: the specification and interface (doc/), the review table, the full
@@ -189,7 +189,7 @@ Open, with their figures in signoff/pending and runs/release-1.3.rst:
   SS on release-1.3's database, as on fix-2's (a probe with OpenSTA,
   `report_slews`, outside the project's scripts); sign-off's slew check does
   not count output ports, and the scan outputs are not buffered to that
-  load. They are read only while shifting at 100 MHz.
+  load. They carry data only while shifting at 100 MHz.
 - The timing models give the AXI4-Lite arcs against `core_clk`, because the
   timer's model writer writes arcs only against clocks on input ports. The
   top must define `ctl_clk_out` as a generated clock at the block pin

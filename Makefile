@@ -33,8 +33,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: views check-views check-views-cases pin-table eco fix final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
+# The bench and the four-state runs go beside the flow, and the checks of the
+# placed database beside each other. Each output is printed whole when its step ends.
+CI_JOBS ?= 6
 ci:
-	$(MAKE) -k bench fourstate check-fourstate-cases place check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases check-design-figures-cases early
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target bench fourstate check-fourstate-cases check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases check-design-figures-cases early
 
 # Every stage from synthesis to GDS, the whole sign-off in both modes, and the
 # project's own checks on the final database. Every step runs, so that one failure
@@ -107,8 +110,9 @@ picture: $(REPAIRED)
 		$(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(WORK_HOME)/layout_dump.txt $(WORK_HOME)/ulcl_placed.png
 
+# The flow runs its own steps one at a time, also under make -j
 $(PLACED):
-	$(ORFS) $(PLACED)
+	$(ORFS) -j 1 $(PLACED)
 
 # Pictures of the routed design and of the last global route's congestion
 picture-final: final-db

@@ -45,7 +45,7 @@ project's own insertion-delay row in signoff/pending.
 
 What changed from release 1.2 is the fix round's `fix` step (commit
 8b71892): before any repair, every RVT or LVT cell on a register path under
-20 ps of setup slack takes its 3.80% by count (3,644 cells), 4.15% by area twin in place, and cells changed only in
+20 ps of setup slack takes its SLVT twin in place, and cells changed only in
 threshold keep their nets' wires. The counter path `u_ingress.hdr_valid_s1`
 to `u_stats.headers_in[31]`, which missed by 0.3 ps in release 1.2, read
 +27.5 ps in the session after the swap of two cells and +27.1 ps at
@@ -65,7 +65,7 @@ ULCL slice design specification).
 | Cells | about 48,000 (estimate) | 84,416 synthesized, 95,828 logic cells in the final database (design figures) | release-1.3, 573c34c | over the estimate, see below |
 | Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.3, 573c34c | met |
 | Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0 and fix route 0 (each in its second attempt, after DRT-1231), sign-off drc and lvs pass | release-1.3, 573c34c | met |
-| 3.80% by count (3,644 cells), 4.15% by area share | at most 32% of cells | 3.80% by count (3,644 cells), 4.15% by area | release-1.3, 573c34c | met |
+| SLVT share | at most 32% of cells | 3.80% by count (3,644 cells), 4.15% by area | release-1.3, 573c34c | met |
 | Hold buffers | under 10% of cell area | 4.46% (617.8 um2), 8,475 cells | release-1.3, 573c34c | met |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,850 um on M7), M8 and M9 straps | release-1.3, 573c34c | met |
 | Core skew | 80 ps with macro latency | 63.9 ps at SS, SRAM clock pins 37.4 ps (the SRAM views give no internal latency, so zero is counted) | release-1.3, 573c34c | met |
@@ -226,7 +226,7 @@ run --early` on the placed database.
 rebuilds every stage from synthesis to GDS, runs the whole sign-off
 (`signoff-run`: both modes, SS, TT and FF, DRC and LVS) and then the
 project's own checks on the final database: the scan shift simulation
-(`scan-shift-final`), the hold buffer, 3.80% by count (3,644 cells), 4.15% by area and utilization figures
+(`scan-shift-final`), the hold buffer, SLVT and utilization figures
 (`design-figures`), the clock tree report (`clock-report`), idle power
 against full load (`idle-power`), the four-state reset check (`fourstate`)
 the routed and congestion pictures (`picture-final`), and writes and reads

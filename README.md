@@ -210,16 +210,20 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 21 minutes (1,271 s) from an empty build folder on 4 cores
-(clean clone of commit ed92ec2, empty HOME, machine otherwise idle); at
-62853ce it passed in 1,900 s at low priority beside a routing run, at
-7f2426b in 1,395 s beside nothing else, and at 6b05fb4 in 1,379 s beside
-nothing else (`.ci/run` in a clean clone, empty HOME). It runs `signoff run signoff/ulcl.toml --only
+It runs `signoff run signoff/ulcl.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check and its bad
 input, the flow through global placement, the floorplan and scan check and
 its bad inputs, the scan shift simulation through all sixteen chains and its
 bad input, the implementation figures check and its bad inputs, and `signoff
-run --early` on the placed database.
+run --early` on the placed database. These steps run side by side under
+`make -j 6` (`CI_JOBS`), each on `NUM_CORES` threads (4 by default), and each
+step's output is printed whole when it ends. The flow's own stages stay in
+sequence.
+
+At ffa6b82 `.ci/run` passed in 926 s (15 minutes) in a clean clone with an
+empty HOME, beside the own checks of run release-1.4 and a routing trial on
+8 threads. Run one step after another, as up to 6b05fb4, it took 1,271 to
+1,395 s on an otherwise idle machine (ed92ec2, 7f2426b, 6b05fb4).
 
     make signoff NUM_CORES=14
 

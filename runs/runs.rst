@@ -369,3 +369,16 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        after the flow's in its second attempt, DRT-1231); sign-off drc passes
      - 13,843 logic cells and 51,055 macros
      - `release-1.3 <release-1.3.rst>`_
+   * - release-1.4
+     - 3fe8150 (branch release-1.4, not on main)
+     - `make signoff` from a clean checkout in one invocation, with a buffer
+       beside each ``scan_out`` pin and a port slew limit: SIGNOFF FAIL
+       (slack, electrical), own checks run
+     - -49.4 (sign-off, SS, extracted)
+     - -0.222
+     - +0.5 at FF, met everywhere
+     - 0
+     - 0 after detailed routing, the ECO route and the fix route (each route
+       after the flow's in its second attempt, DRT-1231); sign-off drc passes
+     - 13,853 logic cells and 51,055 macros
+     - `release-1.4 <release-1.4.rst>`_

@@ -189,7 +189,14 @@ Open, with their figures in signoff/pending and runs/release-1.3.rst:
   SS on release-1.3's database, as on fix-2's (a probe with OpenSTA,
   `report_slews`, outside the project's scripts); sign-off's slew check does
   not count output ports, and the scan outputs are not buffered to that
-  load. They carry data only while shifting at 100 MHz.
+  load. They carry data only while shifting at 100 MHz. Run release-1.4
+  (commit 3fe8150, branch release-1.4) adds a buffer beside each
+  `scan_out` pin and a 320 ps output slew limit, which took the scan
+  outputs to 40 ps, but it ended `SIGNOFF FAIL`: the fix round's
+  `repair_timing` cloned a gate on the `hdr_out_ready` fan-out and judged
+  its new net without wire, and sign-off read -49.4 ps of setup and nine
+  pins over the slew limit on that net (runs/release-1.4.rst). The change
+  is not on main.
 - The timing models give the AXI4-Lite arcs against `core_clk`, because the
   timer's model writer writes arcs only against clocks on input ports. The
   top must define `ctl_clk_out` as a generated clock at the block pin

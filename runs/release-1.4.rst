@@ -119,11 +119,37 @@ and both pictures drawn (not committed). The target took about 253 minutes
 (23:48 to 04:01), beside a CI run in its first 16 minutes and a routing
 trial in its last 30.
 
+Trial fix-nc
+============
+
+On a copy of this run's build folder, the fix round alone was run again
+from the ECO's database (``make -o final -o eco fix``, then
+``signoff-run``, 8 threads, 63 minutes), with the ``fix`` step's
+``repair_timing`` given ``-skip_gate_cloning -skip_buffering``. It is not
+a clean run. The session read +10.8 ps after 15 cells were resized and
+none cloned, and the fix route ended with 0 violations in one attempt.
+Sign-off: ``SIGNOFF FAIL ulcl (not signed off): 25 passed; failed: slack,
+electrical`` (``lock`` not applicable in that folder)::
+
+  fail slew/func/SS: 2 pins over; worst _094283_/C 0.3246 ns (at most 0.32), place19990/A 0.3219 ns (at most 0.32)
+  fail slew/func/FF: 7 pins over; worst place19990/A 0.3388 ns (at most 0.32), place19989/A 0.3357 ns (at most 0.32)
+  fail output_setup/func/SS: -0.001133 ns (at least 0), u_rewrite.read_select[0]$_SDFFE_PP1P_/QN to hdr_out_meta[12]; 1 of 606 endpoints miss, by 0.001133 ns in all
+
+The ``hdr_out_ready`` input paths are met without the clone (worst setup
+between registers and from inputs is now positive, hold +0.6 ps at FF).
+Net19994 is over the slew limit without the clone too, and more at FF
+(0.339 ns) than at SS (0.322 ns). The fix round's slew repeaters judge
+only SS loads over 300 ps, so they left it alone.
+
 Next
 ====
 
-The ``fix`` step must not build new nets that it cannot judge. A trial on
-this run's ECO database (the ``fix`` step with ``repair_timing
--skip_gate_cloning -skip_buffering``, then the fix route and sign-off) is
-recorded below if it ended in time. The scan output buffers and port limit
-go back on main only with a clean ``make signoff`` that passes.
+Three changes to the fix round follow from this run and the trial:
+
+* ``repair_timing`` in the ``fix`` step without gate cloning or buffering,
+* slew repeaters judged at every corner,
+* the output path ``u_rewrite.read_select[0]`` to ``hdr_out_meta[12]``
+  (-1.1 ps) taken into the threshold swap.
+
+The scan output buffers and the port limit go back on main only with a
+clean ``make signoff`` of those changes that passes.

@@ -382,3 +382,14 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        after the flow's in its second attempt, DRT-1231); sign-off drc passes
      - 13,853 logic cells and 51,055 macros
      - `release-1.4 <release-1.4.rst>`_
+   * - fix-nc
+     - 3fe8150 with the fix step's repair_timing given -skip_gate_cloning -skip_buffering (not committed)
+     - fix round only, on release-1.4's ECO database, then sign-off: SIGNOFF
+       FAIL (slack, electrical)
+     - -1.1 (sign-off, SS, one output path)
+     - -0.001
+     - +0.6 at FF, met everywhere
+     - 0
+     - 0 after the fix route, in one attempt; sign-off drc passes
+     - not read
+     - `release-1.4 <release-1.4.rst>`_, section Trial fix-nc

@@ -40,8 +40,9 @@ orders, and the views with their read-backs. The clock report fails on
 core insertion delay alone (419.9 ps against 350 ps; skew 63.9 ps meets
 80 ps), which stays listed in signoff/pending with its cause, so the
 `make signoff` target ends with an error from that report. Later commits
-change only records and documents: the run records, README, doc/ and the
-project's own insertion-delay row in signoff/pending.
+change only records and documents (the run records, README, doc/ and the
+project's own insertion-delay row in signoff/pending) and the way `make ci`
+runs its steps (2cafb6e), which no stage of `make signoff` uses.
 
 What changed from release 1.2 is the fix round's `fix` step (commit
 8b71892): before any repair, every RVT or LVT cell on a register path under

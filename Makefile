@@ -20,6 +20,11 @@ VARIANT   ?= fix
 FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
 GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds
 
+# The core clock tree: htree (release 1.3's, flow/clock_tree.tcl) or latency
+# (flow/clock_tree_latency.tcl). The flow's configuration reads the same variable.
+CLOCK_TREE ?= latency
+export CLOCK_TREE
+
 # The platform sets its own list, so the scan-less DFFHQx4 is barred here on make's command line.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -148,11 +153,14 @@ final:
 # detailed routing of the changed nets, then the flow's final report and GDS
 # steps, in a variant of its own. A step is redone when its inputs' content
 # changed.
+# With the latency tree, a first step (clock) pads the clock gates whose
+# sinks the routed extraction puts early, before the repair steps.
 ECO_VARIANT := eco
 ECO_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(ECO_VARIANT)
+ECO_STEPS_MAIN := $(if $(filter latency,$(CLOCK_TREE)),clock )hold_func hold_shift setup route
 
 eco: final
-	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)' ECO_BASE=$(RESULTS) ECO_DIR=$(ECO_RESULTS) scripts/eco.sh
+	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(ECO_VARIANT)' ECO_BASE=$(RESULTS) ECO_DIR=$(ECO_RESULTS) ECO_STEPS='$(ECO_STEPS_MAIN)' scripts/eco.sh
 
 # The fix round on the ECO's final database and its final report's
 # extraction, in which every net has its wires (flow/eco.tcl, steps fix and

@@ -64,7 +64,7 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_hooks.tcl
 export HOLD_SLACK_MARGIN       = 10
 export SKIP_CTS_REPAIR_TIMING  = 1
 # Clock tree: htree (release 1.3) or latency (flow/clock_tree_latency.tcl)
-CLOCK_TREE                    ?= htree
+CLOCK_TREE                    ?= latency
 export PRE_CTS_TCL             = $(FLOW_DIR)/$(if $(filter latency,$(CLOCK_TREE)),clock_tree_latency.tcl,clock_tree.tcl)
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
 # The tree is built by PRE_CTS_TCL. The clock port's net then has a single load,

@@ -3,6 +3,10 @@
 # ULCL_ECO_STEP names the step. Each repair step reads the database of the step
 # before it, with one corner's Liberty alone, and writes its own:
 #
+#   clock       slow corner, functional constraints, with the latency tree
+#               only: BUFx4 pads ahead of the clock gates whose sinks the
+#               base extraction puts more than 70 ps before the latest core
+#               sink (ulcl_clock_pads below)
 #   hold_func   fast corner, the flow's constraints (scan_en free, so that
 #               the scan hops that sign-off times in func are seen):
 #               repair_timing -hold
@@ -65,7 +69,8 @@ foreach name [list 6_final.odb $base_sdc 6_final.spef] {
   }
 }
 array set previous {
-  hold_func  {}
+  clock      {}
+  hold_func  clock
   hold_shift hold_func
   setup      hold_shift
   route      setup
@@ -74,7 +79,7 @@ array set previous {
 }
 # The repair steps whose changed cells each routing step routes
 array set routes {
-  route     {hold_func hold_shift setup}
+  route     {clock hold_func hold_shift setup}
   fix_route {fix}
 }
 if {![info exists previous($step)]} {
@@ -91,7 +96,7 @@ if {![file readable $input]} {
 set output $results/6_0_eco_$step.odb
 
 source_env_var_if_exists PLATFORM_TCL
-if {$step in {setup fix}} {
+if {$step in {clock setup fix}} {
   set corner slow
   set libs $::env(SLOW_LIB_FILES)
 } else {
@@ -535,6 +540,160 @@ proc ulcl_vt_swap {margin limit} {
     worst setup [format %.1f [worst_slack -max]] ps"
 }
 
+# Clock balance on the routed extraction: the latency tree is balanced on
+# placement estimates, and the routed extraction of run release-1.5 moved its
+# branches against them by 7.5 ps (standard deviation, largest 23 ps), which
+# left the core clock's sinks spread over 81.2 ps at SS against 80. Here the
+# sinks are read on the base database's extraction at SS, and each clock gate
+# whose sinks (flip-flops, or one SRAM) all hang below it without another gate
+# takes up to $most BUFx4 pads ahead of its CLK pin, where its earliest sink
+# comes more than $window ps before the latest core sink: as many pads, at
+# $pad ps each, as bring its earliest sink into the window, so long as its
+# latest sink stays $guard ps before the latest core sink. Pads sit at the
+# gate's CLK pin and are legalized with every other cell held in place.
+proc ulcl_clock_sinks {iterm} {
+  set net [$iterm getNet]
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set sinks [concat $sinks [ulcl_clock_sinks [$inst findITerm Y]]]
+    } else {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+proc ulcl_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "ULCL ECO clock: no timing pin $name"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "ULCL ECO clock: no clock arrival at $name ($arrival)"
+  }
+  return $arrival
+}
+
+proc ulcl_core_sinks {} {
+  set list {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    if {$clocks eq "core_clk"} {
+      lappend list [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+  if {[llength $list] < 1000} {
+    error "ULCL ECO clock: only [llength $list] core_clk sinks found"
+  }
+  return $list
+}
+
+proc ulcl_clock_pads {window guard pad most} {
+  set block $::block
+  set sinks [ulcl_core_sinks]
+  set arrivals [lmap item $sinks {lindex $item 1}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  puts [format "ULCL ECO clock: %d core_clk sinks from %.1f to %.1f ps at SS, spread %.1f ps" \
+    [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "ULCL ECO clock: no BUFx4_ASAP7_75t_L"
+  }
+  set plan {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads [ulcl_clock_sinks [$inst findITerm GCLK]]
+    if {![llength $loads]} {
+      continue
+    }
+    set nested 0
+    set times {}
+    foreach load $loads {
+      set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      set clocks {}
+      foreach clock [get_property $pin clocks] {
+        lappend clocks [get_name $clock]
+      }
+      if {[string match ICG* [[[$load getInst] getMaster] getName]] || $clocks ne "core_clk"} {
+        set nested 1
+        break
+      }
+      lappend times [ulcl_arrival $load]
+    }
+    if {$nested} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    if {$low >= $latest - $window} {
+      continue
+    }
+    set count [expr {min($most, int(ceil(($latest - $window - $low) / $pad)))}]
+    while {$count > 0 && $high + $count * $pad > $latest - $guard} {
+      incr count -1
+    }
+    if {$count > 0} {
+      lappend plan [list $inst $count $low $high [llength $times]]
+    }
+  }
+  set pads 0
+  foreach item $plan {
+    lassign $item inst count low high size
+    set clk [$inst findITerm CLK]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [odb::dbInst_create $block $master "clk_eco_pad_[incr pads]"]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "[$cell getName]_net"]
+      $net setSigType CLOCK
+      set feed [$clk getNet]
+      $clk disconnect
+      [$cell findITerm A] connect $feed
+      [$cell findITerm Y] connect $net
+      $clk connect $net
+      $cell setDoNotTouch 1
+    }
+    $inst setDoNotTouch $touch
+    puts [format "ULCL ECO clock: %-45s %4d sinks %.1f to %.1f ps, %d pad(s)" [$inst getName] $size $low $high $count]
+  }
+  puts "ULCL ECO clock: $pads pads ahead of [llength $plan] clock gates"
+  return $pads
+}
+
+proc ulcl_clock_spread {when} {
+  set arrivals [lmap item [ulcl_core_sinks] {lindex $item 1}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  puts [format "ULCL ECO clock: %s, core_clk sinks from %.1f to %.1f ps at SS, spread %.1f ps" \
+    $when $earliest $latest [expr {$latest - $earliest}]]
+}
+
 # Every instance's place and master, every net's pins
 array set place {}
 array set master {}
@@ -552,7 +711,10 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-if {$step eq "fix"} {
+if {$step eq "clock"} {
+  ulcl_clock_pads 70.0 8.0 33.0 2
+  ulcl_clock_spread "after the pads (their nets without parasitics)"
+} elseif {$step eq "fix"} {
   ulcl_vt_swap 20.0 200
   ulcl_split_leaves 55.0
   ulcl_slew_repeaters 300

@@ -1,6 +1,7 @@
 #!/bin/bash
 # ECO on the routed base database (flow/eco.tcl), one OpenROAD session a step:
-# hold_func, hold_shift, setup, route, or the steps that ECO_STEPS names (fix,
+# hold_func, hold_shift, setup, route (the Makefile puts clock first with the
+# latency tree), or the steps that ECO_STEPS names (fix,
 # fix_route for the fix round on the eco variant's final database); then the
 # flow's final report and GDS steps on the result. A step is redone only when the content of its inputs
 # changed: each output has a .sha1 file with the digest of what made it.

@@ -678,11 +678,10 @@ one. The two northern rows are reached along their Manhattan distance from
 the pin, and the two southern rows along the trunk and back down the spine.
 Balance comes from delay pads at the branch roots, not from equal wire.
 
-The flow builds this tree with ``CLOCK_TREE=latency`` on the ``make``
-command line (``flow/clock_tree_latency.tcl``). Release 1.3 (commit 573c34c)
-and the flow's default still build the H-tree of the run record Clock tree
-redesign, which this section described at that commit, until a release run
-of this tree signs off.
+The flow builds this tree by default (``flow/clock_tree_latency.tcl``,
+``CLOCK_TREE=latency``). ``CLOCK_TREE=htree`` builds the H-tree of release
+1.3 (commit 573c34c) and of the run record Clock tree redesign, which this
+section described at that commit.
 
 =================  ==========  ================================================
 Level              Cell        Place and load
@@ -832,9 +831,10 @@ these. They were not. The routed and extracted tree of run release-1.5 put
 the latest core sink at 334.9 ps and the spread at 81.2 ps, because the
 extraction gives the wide wires the resistance of default ones and the
 branches moved against their estimates by up to 23 ps. The core target is
-met with 15.1 ps to spare there. The skew target missed by 1.2 ps, which
-the pads from 12 ps ahead are meant to recover (trial tree-32, run record
-Clock tree for latency).
+met with 15.1 ps to spare there. The skew target missed by 1.2 ps. Two
+steps answer it: the pads from 12 ps ahead (trial tree-32, run record Clock
+tree for latency), and a first ECO step that balances on the routed
+extraction itself (subsection Build order).
 
 Skew (80 ps) is met by the pads, which bring every early branch to within
 about 12 ps of the mean, so the spread is set by the latest branches and by
@@ -889,6 +889,21 @@ the gating checks missed by up to 503 ps after routing. The generated clocks
 ``ctl_clk`` and ``ctl_clk_out`` are deleted while the tree is built and
 balanced, so the divider's branches are timed as gates of ``core_clk``. The
 post-tree script reads the SDC again, which restores them.
+
+The placement estimates that balance the tree differ from the routed
+extraction by 7.5 ps per branch (standard deviation in run release-1.5, up
+to 23 ps), which is the margin between the spread at global route and the
+80 ps target. The ECO on the routed database therefore starts with a step
+``clock`` (``flow/eco.tcl``, ``ulcl_clock_pads``) that reads every
+``core_clk`` sink at SS on the base database's extraction. Each clock gate
+whose sinks hang below it without another gate, and whose earliest sink
+comes more than 70 ps before the latest core sink, takes one ``BUFx4`` pad
+ahead of its CLK pin for every 33 ps it lies outside that window, at most
+two, and none that would bring its latest sink within 8 ps of the latest
+core sink. Only the early side is moved, so the latest sink and the
+insertion delay stay as routed. Ungated registers have no gate to pad; in
+run release-1.5 the earliest of them was 68.5 ps before the latest sink. The
+ECO's hold and setup steps then see the padded tree.
 
 Ports
 -----

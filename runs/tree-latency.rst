@@ -329,3 +329,47 @@ These are global-route estimates at SS only. The port window and the sink
 slew were not measured at TT or FF in a trial, and detailed routing with the
 wide rule, idle power and the sign-off checks come from run release-1.5 on
 tree-26 (section Partial checks of its record), not from tree-32.
+
+ECO clock step on the routed extraction (trial clock-1)
+=======================================================
+
+Run release-1.5 showed that balancing on placement estimates leaves the
+branches 7.5 ps (standard deviation) off their routed and extracted
+arrivals, which is about the margin between a spread of 65 to 75 ps at
+global route and the target of 80 ps. Commit 9f02f51 adds a first step
+``clock`` to the ECO on the routed database (``flow/eco.tcl``,
+``ulcl_clock_pads``): it reads every ``core_clk`` sink at SS on the base
+database's extraction, and pads ahead of its CLK pin each clock gate whose
+earliest sink comes more than 70 ps before the latest core sink (a
+``BUFx4`` for every 33 ps outside that window, at most two, and none that
+brings the gate's latest sink within 8 ps of the latest core sink).
+
+Trial clock-1 ran that step alone (one OpenROAD session, 3 threads, 1 min
+50 s) on the routed base database of run release-1.5 and its extraction
+(``6_final.odb`` and ``6_final.spef`` of ebf96e3). Its log lines::
+
+  ULCL ECO clock: 15465 core_clk sinks from 253.8 to 334.9 ps at SS, spread 81.2 ps
+  ULCL ECO clock: u_trie_gate.u_icg_tile5c0                       28 sinks 261.3 to 266.4 ps, 1 pad(s)
+  ULCL ECO clock: u_result_gate.u_icg_tile5c0                    185 sinks 254.2 to 260.2 ps, 1 pad(s)
+  ULCL ECO clock: u_result_gate.u_icg_tile5c0_1                  185 sinks 255.5 to 265.7 ps, 1 pad(s)
+  ULCL ECO clock: u_result_gate.u_icg_tile5c0_2                  185 sinks 253.8 to 258.8 ps, 1 pad(s)
+  ULCL ECO clock: g_trie\[0\].u_level.u_table.u_gate.u_icg         1 sinks 261.1 to 261.1 ps, 1 pad(s)
+  ULCL ECO clock: g_trie\[1\].u_level.u_table.u_gate.u_icg         1 sinks 255.0 to 255.0 ps, 1 pad(s)
+  ULCL ECO clock: g_trie\[2\].u_level.u_table.u_gate.u_icg         1 sinks 261.9 to 261.9 ps, 1 pad(s)
+  ULCL ECO clock: u_source_match.g_bank\[0\].u_prefix.u_gate.u_icg    1 sinks 258.9 to 258.9 ps, 1 pad(s)
+  ULCL ECO clock: u_source_match.g_bank\[1\].u_prefix.u_gate.u_icg    1 sinks 259.9 to 259.9 ps, 1 pad(s)
+  ULCL ECO clock: u_source_match.g_bank\[2\].u_prefix.u_gate.u_icg    1 sinks 261.3 to 261.3 ps, 1 pad(s)
+  ULCL ECO clock: u_source_match.g_bank\[3\].u_prefix.u_gate.u_icg    1 sinks 261.0 to 261.0 ps, 1 pad(s)
+  ULCL ECO clock: u_extract_gate.u_icg_tile6c3                    50 sinks 263.9 to 270.9 ps, 1 pad(s)
+  ULCL ECO clock: u_egress.u_attr_gate.u_icg_tile14c2            214 sinks 262.1 to 274.1 ps, 1 pad(s)
+  ULCL ECO clock: u_egress.u_attr_gate.u_icg_tile10c2            198 sinks 264.4 to 271.8 ps, 1 pad(s)
+  ULCL ECO clock: 14 pads ahead of 14 clock gates
+  ULCL ECO clock: after the pads (their nets without parasitics), core_clk sinks from 262.5 to 334.9 ps at SS, spread 72.5 ps
+
+The 14 pads were legalized with at most 0.9 um of displacement, and the step
+unrouted 12 nets and listed 358 beside them for the ECO route. The figure
+after the pads reads the changed nets by their pins alone, so it is an
+estimate: the routed figure comes from the release run that follows. The
+latest sink (334.9 ps, the extract clone of region 6c4) is not moved by the
+step, and the earliest ungated register (266.5 ps) cannot be, which bounds
+what the step can reach at about 68 ps.

@@ -43,10 +43,10 @@ core insertion delay alone (419.9 ps against 350 ps; skew 63.9 ps meets
 change records and documents (the run records, README, doc/ and the
 project's own insertion-delay row in signoff/pending), the way `make ci`
 runs its steps (2cafb6e), and add the clock tree built for latency
-(section Clock tree for latency). That tree is built only with
-`CLOCK_TREE=latency`; by default `make signoff` builds release 1.3's tree,
-and the global route hook's one change keeps a non-default rule that only
-the new tree sets.
+(section Clock tree for latency). From commit 9f02f51 that tree and an
+ECO step that pads early clock gates are the flow's default;
+`make signoff CLOCK_TREE=htree` builds release 1.3's tree and ECO, and
+release 1.3 stays buildable from its own commit.
 
 What changed from release 1.2 is the fix round's `fix` step (commit
 8b71892): before any repair, every RVT or LVT cell on a register path under
@@ -83,10 +83,13 @@ spread is 81.2 ps, 1.2 ps over the 80 ps skew target, because branches
 left unpadded at 15 to 17 ps ahead of the mean came out up to 32 ps ahead
 after routing. On main the tree script now buffers the enables, takes three
 times the width, and pads every branch from 12 ps ahead of the mean (trials
-tree-29, tree-30 and tree-32).
-`make signoff CLOCK_TREE=latency` builds the tree as it stands on main.
-Until a release run of it signs off, release 1.3 (573c34c) stays the
-signed-off release and the flow's default.
+tree-29, tree-30 and tree-32), and the ECO starts with a step `clock` that
+pads, on the routed extraction at SS, every clock gate whose earliest sink
+comes more than 70 ps before the latest core sink (trial clock-1 on
+release-1.5's routed database: spread 81.2 ps before, 72.5 ps after with
+the pads' nets by their pins). Since commit 9f02f51 `make signoff` builds
+this tree by default. Until a release run of it signs off, release 1.3
+(573c34c) stays the signed-off release.
 
 ## Targets
 
@@ -295,14 +298,17 @@ attempts), the fix round 38 (its route in two attempts), the sign-off run
 targets: `make place-timing`, `make place-report`, `make picture`, `make
 cts`, `make grt`, and `make tree-trial TREE_TCL=...`, which builds a clock
 tree script on the placed database and reads its sinks and setup at global
-route (scripts/tree_trial.sh). `CLOCK_TREE=latency` on any target builds
-the tree of flow/clock_tree_latency.tcl in place of release 1.3's.
+route (scripts/tree_trial.sh). `CLOCK_TREE` chooses the core clock tree:
+`latency` (the default, flow/clock_tree_latency.tcl) or `htree` (release
+1.3's, flow/clock_tree.tcl, and its ECO without the `clock` step).
 
     make eco NUM_CORES=14
 
 is the ECO on the routed database (flow/eco.tcl, run step by step by
 scripts/eco.sh), one OpenROAD session a step with one corner's Liberty and
-the final report's extraction: `hold_func` and `hold_shift` repair hold at
+the final report's extraction: with the latency tree, `clock` first pads
+each clock gate whose earliest sink comes more than 70 ps before the latest
+core sink at SS (a `BUFx4` per 33 ps, at most two); `hold_func` and `hold_shift` repair hold at
 FF with the flow's constraints (scan enable free) and the shift-mode
 constraints, `setup` repairs slew, capacitance and setup at SS with the
 functional constraints, each legalizing only its new and resized cells while

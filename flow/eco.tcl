@@ -658,6 +658,7 @@ proc ulcl_clock_pads {window guard pad most} {
     }
   }
   set pads 0
+  set cells {}
   foreach item $plan {
     lassign $item inst count low high size
     set clk [$inst findITerm CLK]
@@ -677,12 +678,24 @@ proc ulcl_clock_pads {window guard pad most} {
       [$cell findITerm A] connect $feed
       [$cell findITerm Y] connect $net
       $clk connect $net
-      $cell setDoNotTouch 1
+      lappend cells $cell
     }
     $inst setDoNotTouch $touch
     puts [format "ULCL ECO clock: %-45s %4d sinks %.1f to %.1f ps, %d pad(s)" [$inst getName] $size $low $high $count]
   }
-  puts "ULCL ECO clock: $pads pads ahead of [llength $plan] clock gates"
+  # Supplies first: global_connect leaves a dont-touch cell alone, and in
+  # run release-1.6 the pads, marked before it, reached sign-off with their
+  # VDD and VSS pins on no net (grid check)
+  global_connect
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "ULCL ECO clock: [$cell getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+    $cell setDoNotTouch 1
+  }
+  puts "ULCL ECO clock: $pads pads ahead of [llength $plan] clock gates, supplies connected"
   return $pads
 }
 

@@ -825,11 +825,14 @@ foreach inst $::ulcl_tree_cells {
   $inst setDoNotTouch 1
 }
 
-# Route the trunk, band and column wires at three times the width and twice
-# the spacing. The kit bars an even multiple of the minimum width on M6 and
-# M7 (rules M6.W.3 and M7.W.3), which twice the width broke at the wire ends
-# in run release-1.5.
-create_ndr -name ULCL_CLOCK_WIDE -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
+# Route the trunk, band and column wires at three times the width and three
+# times the spacing. The kit bars an even multiple of the minimum width on M6
+# and M7 (rules M6.W.3 and M7.W.3), which twice the width broke at the wire
+# ends in run release-1.5. A wire over 33 nm wide needs 72 nm to its
+# neighbours on M6 and M7 (the LEF's spacing tables); at twice the spacing
+# (64 nm) the router left 30 such gaps on M6 beside clk_band_east_net and one
+# on M7, which sign-off's routing check failed in run release-1.6a.
+create_ndr -name ULCL_CLOCK_WIDE -width {M6 *3 M7 *3} -spacing {M6 *3 M7 *3}
 set rule [$block findNonDefaultRule ULCL_CLOCK_WIDE]
 set wide 0
 foreach net [$block getNets] {

@@ -68,22 +68,31 @@ foreach name [list 6_final.odb $base_sdc 6_final.spef] {
     error "ULCL ECO: $base/$name is missing"
   }
 }
-array set previous {
-  clock      {}
-  hold_func  clock
-  hold_shift hold_func
-  setup      hold_shift
-  route      setup
-  fix        {}
-  fix_route  fix
-}
-# The repair steps whose changed cells each routing step routes
-array set routes {
-  route     {clock hold_func hold_shift setup}
-  fix_route {fix}
+# The steps of this run in order (ULCL_ECO_STEPS, from scripts/eco.sh): each
+# reads the database of the step before it, the first the base database, and
+# a routing step routes the cells that the repair steps since the last
+# routing step changed
+set known {clock hold_func hold_shift setup route fix fix_route}
+set order $::env(ULCL_ECO_STEPS)
+array set previous {}
+array set routes {}
+set prior {}
+set since {}
+foreach name $order {
+  if {$name ni $known} {
+    error "ULCL ECO: unknown step '$name' in '$order'"
+  }
+  set previous($name) $prior
+  if {$name in {route fix_route}} {
+    set routes($name) $since
+    set since {}
+  } else {
+    lappend since $name
+  }
+  set prior $name
 }
 if {![info exists previous($step)]} {
-  error "ULCL ECO: unknown step '$step'"
+  error "ULCL ECO: step '$step' is not among '$order'"
 }
 if {$previous($step) eq ""} {
   set input $base/6_final.odb
@@ -157,23 +166,6 @@ if {[info exists routes($step)]} {
 
 # ---------------------------------------------------------------------------
 # Repair steps
-# Constraints: hold in func reads the flow's SDC with scan_en free, since with
-# scan_en held low OpenSTA drops the scan input's hold check, which sign-off
-# times in func (trial eco-2 left the scan hop into u_extract.key_s4[38] at
-# -80.0 ps); setup reads the sign-off's func SDC, so that the scan enable's
-# paths into the clock gates' SE pins are not repaired; shift holds scan_en high.
-set ::clock_tree_built 1
-if {$step eq "hold_shift"} {
-  set mode shift
-  read_sdc $::env(ULCL_FLOW_DIR)/ulcl_shift.sdc
-} elseif {$step eq "hold_func"} {
-  set mode "func, scan_en free"
-  read_sdc $base/6_final.sdc
-} else {
-  set mode func
-  read_sdc $::env(ULCL_FLOW_DIR)/ulcl_func.sdc
-}
-set_propagated_clock [all_clocks]
 # Wire resistance and capacitance per layer, for the repairs' buffering
 source $::env(SET_RC_TCL)
 source $::env(ULCL_FLOW_DIR)/route_congestion.tcl
@@ -209,6 +201,32 @@ if {[llength $drop]} {
 }
 read_spef $spef
 puts "ULCL ECO $step: [llength $drop] nets without wires left out of the extraction"
+
+# Constraints, read after the extraction: the port budgets count from the
+# register nearest the mean clock arrival, which the constraints find when
+# they are read (at_mean_arrival). Read before the extraction, and from the
+# flow's written 6_final.sdc, whose reference pin the flow chose at an
+# earlier stage, the ECO of run release-1.6a timed the input ports at FF from
+# a register 15.4 ps later than the one that sign-off finds on the final
+# database, and sign-off read -3.7 ps of hold at scan_in[10] where the ECO's
+# hold step had left every endpoint at 15 ps or more.
+# Hold in func reads the flow's SDC with scan_en free, since with scan_en
+# held low OpenSTA drops the scan input's hold check, which sign-off times
+# in func (trial eco-2 left the scan hop into u_extract.key_s4[38] at
+# -80.0 ps); setup reads the sign-off's func SDC, so that the scan enable's
+# paths into the clock gates' SE pins are not repaired; shift holds scan_en high.
+set ::clock_tree_built 1
+if {$step eq "hold_shift"} {
+  set mode shift
+  read_sdc $::env(ULCL_FLOW_DIR)/ulcl_shift.sdc
+} elseif {$step eq "hold_func"} {
+  set mode "func, scan_en free"
+  read_sdc $::env(ULCL_FLOW_DIR)/ulcl.sdc
+} else {
+  set mode func
+  read_sdc $::env(ULCL_FLOW_DIR)/ulcl_func.sdc
+}
+set_propagated_clock [all_clocks]
 ulcl_eco_report before
 
 # The point of a list farthest from a point, by Manhattan distance
@@ -684,7 +702,7 @@ proc ulcl_clock_pads {window guard pad most} {
     puts [format "ULCL ECO clock: %-45s %4d sinks %.1f to %.1f ps, %d pad(s)" [$inst getName] $size $low $high $count]
   }
   # Supplies first: global_connect leaves a dont-touch cell alone, and in
-  # run release-1.6 the pads, marked before it, reached sign-off with their
+  # run release-1.6a the pads, marked before it, reached sign-off with their
   # VDD and VSS pins on no net (grid check)
   global_connect
   foreach cell $cells {

@@ -421,3 +421,28 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - not read
      - `release-1.5 <release-1.5.rst>`_
 
+   * - clock-1
+     - 9f02f51 (step ``clock`` of flow/eco.tcl on release-1.5's routed
+       base database)
+     - the ECO's clock step alone: 14 pads, core sinks' spread 81.2 ps
+       before and 72.5 ps after at SS (pads' nets by their pins)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - as release-1.5
+     - `tree-latency <tree-latency.rst>`_, section ECO clock step
+   * - release-1.6a
+     - 9f02f51 (latency tree and ECO clock step as the default), clean
+       clone, 14 threads
+     - sign-off: SIGNOFF FAIL (grid, ir, routing, slack); stopped in the
+       views
+     - +6.3 (sign-off, func, SS)
+     - 0 (sign-off)
+     - -3.7 (sign-off, func, FF, ``scan_in[10]``); +0.4 at SS
+     - 0
+     - 0 after each route; sign-off routing: 31 spacing gaps beside the
+       wide clock nets
+     - not read
+     - `release-1.6a <release-1.6a.rst>`_

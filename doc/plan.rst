@@ -711,10 +711,14 @@ half 188 um. Each column spine runs north and south on M7 from the band, 75 um
 to the southern node and 137 um to the northern one, and crosses the trie and
 prefix macros, which leave M7 free. The trunk, the band and the four spines
 are routed on the non-default rule ``ULCL_CLOCK_WIDE``, with three times
-the width and twice the spacing on M6 and M7, which cuts their resistance to
-about a third. The width must be an odd multiple of the minimum, because the
-kit bars even multiples on M6 and M7 (rules M6.W.3 and M7.W.3), which the
-rule of twice the width broke in run release-1.5. No wire of the
+the width and three times the spacing on M6 and M7, which cuts their
+resistance to about a third (the flow's extraction does not credit it; run
+record release-1.5). The width must be an odd multiple of the minimum,
+because the kit bars even multiples on M6 and M7 (rules M6.W.3 and M7.W.3),
+which the rule of twice the width broke in run release-1.5. A wire over
+33 nm wide needs 72 nm to its neighbours (the LEF's spacing tables on M6
+and M7), which twice the spacing (64 nm) missed at 31 places in run
+release-1.6a. No wire of the
 distribution takes a repeater, because none is longer than 190 um. A node
 that falls on a macro (the two northern nodes of the third column lie in
 ``g_trie[7]``) is moved to the nearest edge of its keep-out. A node, column

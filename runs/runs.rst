@@ -446,3 +446,15 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        wide clock nets
      - not read
      - `release-1.6a <release-1.6a.rst>`_
+   * - release-1.6b
+     - bc94552, the clone of release-1.6a resumed from placement, 14
+       threads
+     - sign-off: SIGNOFF FAIL (routing, slack)
+     - +13.9 (sign-off, func, SS)
+     - 0 (sign-off)
+     - -14.4 (sign-off, func, FF, 37 endpoints on input paths); +6.0 at SS
+     - 0
+     - 0 after each route (fix route in its third attempt); sign-off
+       routing: 3 spacing gaps beside the wide clock nets
+     - not read
+     - `release-1.6b <release-1.6b.rst>`_

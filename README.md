@@ -44,9 +44,11 @@ change records and documents (the run records, README, doc/ and the
 project's own insertion-delay row in signoff/pending), the way `make ci`
 runs its steps (2cafb6e), and add the clock tree built for latency
 (section Clock tree for latency). From commit 9f02f51 that tree and an
-ECO step that pads early clock gates are the flow's default;
-`make signoff CLOCK_TREE=htree` builds release 1.3's tree and ECO, and
-release 1.3 stays buildable from its own commit.
+ECO step that pads early clock gates are the flow's default, which has not
+yet signed off (runs release-1.6a and release-1.6b). Release 1.3 stays
+buildable from its own commit, 573c34c; on main, `CLOCK_TREE=htree`
+builds its tree, but main's ECO reads its constraints differently since
+bc94552 and that combination has not been run.
 
 What changed from release 1.2 is the fix round's `fix` step (commit
 8b71892): before any repair, every RVT or LVT cell on a register path under
@@ -91,6 +93,29 @@ the pads' nets by their pins). Since commit 9f02f51 `make signoff` builds
 this tree by default. Until a release run of it signs off, release 1.3
 (573c34c) stays the signed-off release.
 
+Two runs of the default flow followed (runs/release-1.6a.rst,
+runs/release-1.6b.rst):
+
+- **release-1.6a**, a clean `make signoff` of 9f02f51 on 14 threads, ended
+  `SIGNOFF FAIL` on grid, ir, routing and slack. The project's clock report
+  on its final database passed every clock target: core insertion 330.5 ps
+  and skew 67.9 ps at SS, control insertion 321.4 ps. The faults:
+  - the ECO pads' supplies were left unconnected (fixed in 0aba324);
+  - the wide rule's twice the spacing missed the LEF's 72 nm beside wide
+    wires at 31 places (bc94552 takes three times the spacing);
+  - the ECO's hold step timed the input ports from a reference register
+    15.4 ps later at FF than sign-off's, since it read the flow's written
+    constraints (bc94552 reads the source constraints after the
+    extraction), and one input path missed hold by 3.7 ps at FF.
+- **release-1.6b**, bc94552 resumed in the same clone from placement on 14
+  threads, ended `SIGNOFF FAIL` on slack (hold -14.4 ps at FF,
+  37 endpoints, on input paths) and routing (3 spacing gaps beside the wide
+  nets). grid, ir, drc and clocks passed. Its ECO route rerouted the wide
+  clock nets (`clk_band_east_net` from 1,782 to 3,720 ohm), which moved the
+  latest core sink from 334.6 ps on the routed base database to 355.3 ps
+  and the skew to 89.5 ps, and the input paths lost their hold margin.
+  Keeping the tree's wires through the ECO is the next change.
+
 ## Targets
 
 The targets are the specification's (the customer's requirements and the
@@ -109,7 +134,7 @@ ULCL slice design specification).
 | Hold buffers | under 10% of cell area | 4.46% (617.8 um2), 8,475 cells | release-1.3, 573c34c | met |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,850 um on M7), M8 and M9 straps | release-1.3, 573c34c | met |
 | Core skew | 80 ps with macro latency | 63.9 ps at SS, SRAM clock pins 37.4 ps (the SRAM views give no internal latency, so zero is counted) | release-1.3, 573c34c | met |
-| Insertion delay | 350 ps core, 420 ps control | 419.9 ps core (mean 385.7), 407.8 ps control at SS; the latency tree gives 334.9 ps core and 321.0 ps control in the routed database of run release-1.5 (skew 81.2 ps there), not released | release-1.3, 573c34c; release-1.5, ebf96e3 (stopped) | core missed in release 1.3; control met |
+| Insertion delay | 350 ps core, 420 ps control | 419.9 ps core (mean 385.7), 407.8 ps control at SS; the latency tree gives 330.5 ps core, 321.4 ps control and 67.9 ps skew on the final database of run release-1.6a, which failed sign-off on other checks, and 355.3 ps core in run release-1.6b, whose ECO route rerouted the wide clock nets; neither is released | release-1.3, 573c34c; release-1.6a, 9f02f51; release-1.6b, bc94552 | core missed in release 1.3; control met |
 | Idle power | at most 15% of full load | 14.19% (11.446 of 80.656 mW, TT, extracted) | release-1.3, 573c34c | met |
 | Static IR drop | at most 3% per rail | 1.95% VDD, 2.15% VSS | release-1.3, 573c34c | met |
 | Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.298, 0.290 and 0.306 ns); every port buffered | release-1.3, 573c34c | met |
@@ -218,10 +243,11 @@ Open, with their figures in signoff/pending and runs/release-1.3.rst:
   Control insertion (407.8 ps) meets 420 ps. It is the project's own figure
   (`make clock-report`), so `make signoff` ends with an error from that
   report alone. The tree built for latency, the fifth attempt, meets it at
-  334.9 ps on the routed database of run release-1.5, but that run was
-  stopped before sign-off and its spread misses 80 ps by 1.2 ps (section
-  Clock tree for latency). A release run of the tree with its enable
-  buffering is next.
+  330.5 ps with 67.9 ps of skew on the final database of run release-1.6a,
+  which failed sign-off on faults fixed since, and run release-1.6b lost it
+  (355.3 ps) when the ECO route rerouted the wide clock nets (section Clock
+  tree for latency). Keeping the tree's wires through the ECO and a clean
+  release run are next.
 - Both routes after the flow's own stop once on DRT-1231 in release-1.3:
   the ECO route at `u_table_port.read_word[99]/D`, the fix route at
   `u_rewrite.template_staged[281]/SE`. scripts/eco.sh lists the nets within
@@ -294,7 +320,9 @@ target took 242 minutes (run release-1.3): synthesis to placement 14, the clock 
 with its repair 4, global routing 9, detailed routing 34 with a peak of
 19.9 GB, fill, final report and GDS 7, the ECO 83 (its route in two
 attempts), the fix round 38 (its route in two attempts), the sign-off run
-23 and the own checks with the views 29. The clock report reads the final report's extraction (CLOCK_SPEF). Other
+23 and the own checks with the views 29. The clock report reads the final report's extraction (CLOCK_SPEF). With the latency tree, the default since 9f02f51, run release-1.6a took
+about 3 h 12 min on 14 threads from its start to the end of its sign-off
+run, its ECO route in three attempts. Other
 targets: `make place-timing`, `make place-report`, `make picture`, `make
 cts`, `make grt`, and `make tree-trial TREE_TCL=...`, which builds a clock
 tree script on the placed database and reads its sinks and setup at global

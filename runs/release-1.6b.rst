@@ -112,9 +112,17 @@ tree's wires through the ECO: no clock net in the neighbour lists, and a
 check in the route steps that the seven wide nets keep the wires of the base
 database, with the clock figures read again after each route.
 
+Reports
+=======
+
+runs/reports/release-1.6b-signoff.txt holds sign-off's check lines and
+runs/reports/release-1.6b-clock.txt the clock report at SS, TT and FF;
+runs/reports/release-1.6a-clock.txt holds run release-1.6a's at SS.
+
 What was not run
 ================
 
 The fix for the ECO route is not written. The own checks of the same
-invocation ran after sign-off; their results are in the record's runs table
-row where they were read.
+invocation (views, scan shift, design figures, the clock report, idle
+power, four-state, pictures) ran after sign-off; their results were not
+read for this record, and none of it is a release.

@@ -13,9 +13,13 @@
 #   hold_shift  fast corner, shift-mode constraints: repair_timing -hold
 #   setup       slow corner, functional constraints (scan_en held low):
 #               repair_design (slew, capacitance, fanout) and repair_timing -setup
-#   route       unroutes the nets of every cell beside a changed one, routes
-#               every net without wires, fills; writes 6_1_fill.odb for the
-#               flow's final report and GDS steps
+#   route       unroutes the nets of every cell beside a changed one (clock
+#               nets excepted), holds the wires of every clock net that keeps
+#               them as FIXED and shows the router the wide nets' drawn width
+#               (flow/clock_wires.tcl), routes every net without wires, reports
+#               any held clock net that changed and any DRC marker that names a
+#               wide net, fills; writes 6_1_fill.odb for the flow's final
+#               report and GDS steps
 #
 # The fix round runs the same way in a variant of its own (fix), on the
 # final database of the eco variant and that variant's final report's
@@ -153,7 +157,14 @@ if {[info exists routes($step)]} {
     }
   }
   puts "ULCL ECO route: $unrouted signal nets without wires"
+  # The clock nets that keep their wires stay as they are, and the wide
+  # nets' segments show the router their drawn width (flow/clock_wires.tcl)
+  source $::env(ULCL_FLOW_DIR)/clock_wires.tcl
+  ulcl_fix_clock_wires $block
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  ulcl_check_clock_wires $block $::env(REPORTS_DIR)/6_0_eco_${step}_clock_wires.txt
+  ulcl_wide_spacing $block $::env(REPORTS_DIR)/6_0_eco_${step}_wide_spacing.txt
+  ulcl_restore_wide_wires $block
   if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
   }
@@ -865,7 +876,11 @@ foreach net [$block getNets] {
       odb::dbWire_destroy $wire
       incr changed
     }
-  } elseif {$near && [$net getWire] ne "NULL"} {
+  } elseif {$near && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK"} {
+    # Clock nets beside a changed cell keep their wires: in run release-1.6b
+    # the repair steps listed 852 of them, the column spines among them, and
+    # their new routes moved the capture clocks of input paths at FF by up
+    # to 28 ps after the hold step had judged them
     lappend beside $name
   }
 }

@@ -2,7 +2,8 @@
 
 # The ECO route keeps the wires of nets that no changed cell touches. Where the
 # new cells crowd a pin, those wires can leave it no access point (DRT-1231),
-# so the nets of every cell within 3 um of such a pin are routed again.
+# so the nets of every cell within 3 um of such a pin are routed again, but
+# for the wide clock nets of the designed tree, which are held (flow/clock_wires.tcl).
 read_db $::env(ECO_UNBLOCK_ODB)
 set block [ord::get_db_block]
 set margin [ord::microns_to_dbu 3.0]
@@ -32,7 +33,7 @@ foreach pin_name [split [string trim $::env(ECO_UNBLOCK_PINS)]] {
     incr cells
     foreach iterm [$neighbour getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
         dict set names [$net getName] 1
       }
     }

@@ -24,7 +24,7 @@ mkdir -p "$ECO_DIR"
 
 digest() { sha1sum "$@" | awk '{print $1}' | sha1sum | awk '{print $1}'; }
 
-scripts_digest=$(cd "$here" && { digest flow/eco.tcl flow/spef_drop.awk flow/ulcl.sdc flow/ulcl_func.sdc flow/ulcl_shift.sdc flow/route_congestion.tcl; echo "margin $ULCL_ECO_HOLD_MARGIN"; } | sha1sum | awk '{print $1}')
+scripts_digest=$(cd "$here" && { digest flow/eco.tcl flow/spef_drop.awk flow/ulcl.sdc flow/ulcl_func.sdc flow/ulcl_shift.sdc flow/route_congestion.tcl flow/clock_wires.tcl flow/eco_unblock.tcl; echo "margin $ULCL_ECO_HOLD_MARGIN"; } | sha1sum | awk '{print $1}')
 base_digest=$(digest "$ECO_BASE/6_final.odb" "$ECO_BASE/$ECO_BASE_SDC" "$ECO_BASE/6_final.spef")
 
 input=$base_digest

@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: tree-trial views check-views check-views-cases pin-table eco fix final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: clock-wires tree-trial views check-views check-views-cases pin-table eco fix final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 # The bench and the four-state runs go beside the flow, and the checks of the
@@ -172,6 +172,12 @@ FIX_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(FIX_VARIANT)
 
 fix: eco
 	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(FIX_VARIANT)' ECO_BASE=$(ECO_RESULTS) ECO_DIR=$(FIX_RESULTS) ECO_STEPS='fix fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
+
+# The clock nets' wires of the final database against the routed base: the
+# ECO and fix routes hold them (flow/clock_wires.tcl); fails if a wide net differs
+clock-wires: final-db
+	CLOCK_WIRES_BEFORE=$(RESULTS)/6_final.odb CLOCK_WIRES_AFTER=$(FINAL) CLOCK_WIRES_OUT=$(WORK_HOME)/clock_wires.txt \
+		$(OPENROAD) -no_init -no_splash -exit scripts/clock_wires_compare.tcl
 
 # The final database of the chosen variant
 final-db: $(if $(filter fix,$(VARIANT)),fix,$(if $(filter eco,$(VARIANT)),eco,final))

@@ -871,6 +871,20 @@ routing, because the router dropped such rules one net at a time and started
 its passes again (run route-1), but it keeps ``ULCL_CLOCK_WIDE`` on the seven
 distribution nets.
 
+The detailed routes of the ECO and of the fix round leave the tree's wires as
+the base route laid them (``flow/clock_wires.tcl``). A clock net beside a
+changed cell is not unrouted; every clock net that keeps its wires is held as
+``FIXED``, which the router does not rip up; and while the router runs, each
+segment of the wide rule carries a rectangle of its drawn size, since the
+router reads a routed net's segments at the layer's default width (32 nm for
+96 nm). After the route each held net is compared with what it was, every
+router DRC marker that names a wide net is listed, and the wide wires are
+encoded again without the rectangles. In run release-1.6b, before this, the
+ECO route rerouted ``clk_band_east_net`` (1,782 to 3,720 ohm), the repair
+steps unrouted 852 clock nets, the latest core sink moved from 334.6 to
+355.3 ps, and new nets lay 64 nm beside wide segments where the spacing table
+asks 72 nm.
+
 Per-macro clock arrivals, insertion and skew at SS, TT and FF are measured by
 ``make clock-report`` (scripts/clock_report.sh), one corner a session, because
 with several corners loaded the generated clocks get mixed latencies.

@@ -32,6 +32,15 @@
 #               repair_timing -setup
 #   fix_route   as route, for the cells that fix changed
 #
+# The closing round (variant close) runs fix, hold_func, hold_shift and
+# fix_route once more on the fix round's final database and extraction:
+# its fix step sees with their wires the nets that the fix round's repairs
+# changed, and its hold steps repair what the fix round's slew repeaters
+# sped up (run release-1.6c: a repeater on the scan_in[10] net took 32 ps
+# off that input path, -1.9 ps of hold at FF at sign-off, and the counter
+# path to u_stats.headers_in[31] read +13.0 ps in the fix step with its
+# changed nets by their pins alone and -2.3 ps at sign-off).
+#
 # The fix round exists because the repair steps see the nets that an earlier
 # step changed without parasitics: in run release-1.1 the setup step read
 # +19.3 ps where sign-off read -9.5 ps (u_stats.headers_in[31]), and the ECO
@@ -61,12 +70,10 @@ set step $::env(ULCL_ECO_STEP)
 set base $::env(ULCL_ECO_BASE)
 set results $::env(RESULTS_DIR)
 # The flow's finish step writes 6_final.sdc; an ECO variant's final report
-# leaves its constraints in 6_1_fill.sdc
-if {$step in {fix fix_route}} {
-  set base_sdc 6_1_fill.sdc
-} else {
-  set base_sdc 6_final.sdc
-}
+# leaves its constraints in 6_1_fill.sdc. scripts/eco.sh names the base's
+# (ULCL_ECO_BASE_SDC), since a round on an ECO variant's database may hold
+# any step.
+set base_sdc $::env(ULCL_ECO_BASE_SDC)
 foreach name [list 6_final.odb $base_sdc 6_final.spef] {
   if {![file readable $base/$name]} {
     error "ULCL ECO: $base/$name is missing"

@@ -38,7 +38,7 @@ for step in $ECO_STEPS; do
     rm -f "$out" "$out.sha1" "$ECO_DIR/6_final.odb" "$ECO_DIR/6_final.gds" "$ECO_DIR/6_final.gds.sha1"
     echo "eco: running $step"
     for attempt in 1 2 3 4; do
-      if eval "$ORFS_RUN ULCL_ECO_BASE=$ECO_BASE ULCL_ECO_STEP=$step ULCL_ECO_STEPS=\"$ECO_STEPS\" RUN_SCRIPT=$here/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$step run"; then
+      if eval "$ORFS_RUN ULCL_ECO_BASE=$ECO_BASE ULCL_ECO_STEP=$step ULCL_ECO_STEPS=\"$ECO_STEPS\" ULCL_ECO_BASE_SDC=$ECO_BASE_SDC RUN_SCRIPT=$here/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$step run"; then
         break
       fi
       # Route again with the nets around each pin that had no access point

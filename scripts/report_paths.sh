@@ -1,14 +1,15 @@
 #!/bin/bash
 # The first path of five of sign-off's timing reports, for a run record
 #
-#   scripts/report_paths.sh SIGNOFF_DIR "RUN (how it was made)" > runs/reports/RUN-paths.txt
+#   scripts/report_paths.sh SIGNOFF_DIR "RUN (how it was made)" [VARIANT] > runs/reports/RUN-paths.txt
 #
 # SIGNOFF_DIR is the --out folder of `signoff run` (build/ulcl/signoff for
 # `make signoff`). Fails if a report is missing or holds no path.
 set -euo pipefail
 d=${1:?signoff folder}
 desc=${2:?run description}
-echo "Worst paths of run $desc, from signoff run signoff/ulcl.toml -D variant=fix on the"
+variant=${3:-close}
+echo "Worst paths of run $desc, from signoff run signoff/ulcl.toml -D variant=$variant on the"
 echo "routed database with extracted parasitics, 5% OCV: the first path of timing/func/SS/setup.rpt, timing/func/FF/setup.rpt,"
 echo "timing/func/FF/hold.rpt, timing/func/SS/hold.rpt and timing/shift/FF/hold.rpt."
 echo "Excerpt written by scripts/report_paths.sh."

@@ -458,3 +458,27 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        routing: 3 spacing gaps beside the wide clock nets
      - not read
      - `release-1.6b <release-1.6b.rst>`_
+   * - wires-1
+     - 5918d5f route step on release-1.6b's ECO database, 8 threads
+     - ECO route only: 0 of 961 held clock nets changed, 0 markers beside
+       the wide nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (route converged as release-1.6b's)
+     - not read
+     - `eco-wires <eco-wires.rst>`_
+   * - release-1.6c
+     - 5918d5f (clock wires held through the ECO and fix routes), clean
+       clone, 14 threads
+     - sign-off: SIGNOFF FAIL (slack); stopped in the views
+     - -2.3 (sign-off, func, SS, ``u_stats.headers_in[31]``)
+     - 0 (sign-off)
+     - -1.9 (sign-off, func, FF, ``scan_in[10]``, 1 endpoint); +19.2 at SS,
+       +7.7 at TT
+     - 0
+     - 0 after each route, each in one attempt; sign-off routing and drc
+       pass
+     - not read
+     - `release-1.6c <release-1.6c.rst>`_

@@ -13,11 +13,10 @@ REPAIRED  := $(RESULTS)/3_6_place_repair_timing.odb
 FLOORPLAN := $(RESULTS)/2_1_floorplan.odb
 CTS       := $(RESULTS)/4_cts.odb
 GRT       := $(RESULTS)/5_1_grt.odb
-# The final database is the closing round's (make close), after the ECO on
-# the routed database (make eco) and the fix round (make fix). VARIANT=fix
-# takes the fix round's database, VARIANT=eco the ECO's before the fix round,
-# VARIANT=base the flow's own routed database.
-VARIANT   ?= close
+# The final database is the fix round's on the ECO's database (make fix).
+# VARIANT=eco takes the ECO's database before the fix round, VARIANT=base the
+# flow's own routed database.
+VARIANT   ?= fix
 FINAL     := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.odb
 GDS       := $(WORK_HOME)/results/asap7/ulcl/$(VARIANT)/6_final.gds
 
@@ -36,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	$(ORFS_ARGS)
 
-.PHONY: clock-wires tree-trial views check-views check-views-cases pin-table eco fix close final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
+.PHONY: clock-wires tree-trial views check-views check-views-cases pin-table eco fix final-db idle-power check-idle-power-cases picture-final clock-report check-clock-cases scan-shift-final ci bench synth floorplan place cts grt final signoff signoff-run design-figures check-design-figures-cases early check-floorplan check-floorplan-cases check-place-cases scan-shift check-scan-cases fourstate check-fourstate-cases place-timing place-report picture validate clean
 
 # Run every step, so that one failure does not hide the others
 # The bench and the four-state runs go beside the flow, and the checks of the
@@ -166,13 +165,14 @@ eco: final
 # The fix round on the ECO's final database and its final report's
 # extraction, in which every net has its wires (flow/eco.tcl, steps fix and
 # fix_route): clock leaves over 55 ps of slew at SS are split, then slew and
-# setup are repaired at SS, the changed nets routed, and the flow's final
-# report and GDS steps run in the variant fix.
+# setup are repaired at SS (setup by sizing alone), hold at FF in both modes,
+# the changed nets routed, and the flow's final report and GDS steps run in
+# the variant fix.
 FIX_VARIANT := fix
 FIX_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(FIX_VARIANT)
 
 fix: eco
-	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(FIX_VARIANT)' ECO_BASE=$(ECO_RESULTS) ECO_DIR=$(FIX_RESULTS) ECO_STEPS='fix fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
+	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(FIX_VARIANT)' ECO_BASE=$(ECO_RESULTS) ECO_DIR=$(FIX_RESULTS) ECO_STEPS='fix hold_func hold_shift fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
 
 # The clock nets' wires of the final database against the routed base: the
 # ECO and fix routes hold them (flow/clock_wires.tcl); fails if a wide net differs
@@ -180,19 +180,8 @@ clock-wires: final-db
 	CLOCK_WIRES_BEFORE=$(RESULTS)/6_final.odb CLOCK_WIRES_AFTER=$(FINAL) CLOCK_WIRES_OUT=$(WORK_HOME)/clock_wires.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/clock_wires_compare.tcl
 
-# The closing round on the fix round's final database and extraction (steps
-# fix, hold_func, hold_shift, fix_route of flow/eco.tcl, variant close): the
-# fix step again with the fix round's changed nets extracted, then hold
-# repair at FF in both modes, since the fix round's slew repeaters can speed
-# an input path past its hold margin.
-CLOSE_VARIANT := close
-CLOSE_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(CLOSE_VARIANT)
-
-close: fix
-	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT)' ECO_BASE=$(FIX_RESULTS) ECO_DIR=$(CLOSE_RESULTS) ECO_STEPS='fix hold_func hold_shift fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
-
 # The final database of the chosen variant
-final-db: $(if $(filter close,$(VARIANT)),close,$(if $(filter fix,$(VARIANT)),fix,$(if $(filter eco,$(VARIANT)),eco,final)))
+final-db: $(if $(filter fix,$(VARIANT)),fix,$(if $(filter eco,$(VARIANT)),eco,final))
 
 signoff-run: final-db
 	signoff run signoff/ulcl.toml -D work=$(BUILD) -D variant=$(VARIANT) -j $(NUM_CORES) --record --out $(WORK_HOME)/signoff

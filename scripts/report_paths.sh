@@ -8,7 +8,7 @@
 set -euo pipefail
 d=${1:?signoff folder}
 desc=${2:?run description}
-variant=${3:-close}
+variant=${3:-fix}
 echo "Worst paths of run $desc, from signoff run signoff/ulcl.toml -D variant=$variant on the"
 echo "routed database with extracted parasitics, 5% OCV: the first path of timing/func/SS/setup.rpt, timing/func/FF/setup.rpt,"
 echo "timing/func/FF/hold.rpt, timing/func/SS/hold.rpt and timing/shift/FF/hold.rpt."

@@ -113,6 +113,21 @@ gave 355.3 ps and 89.5 ps.
 What follows
 ============
 
-Commit e9dfe96 adds a closing round (variant ``close``): the fix step again
+Commit e9dfe96 added a closing round (variant ``close``): the fix step again
 on the fix round's final database and extraction, then hold repair at FF in
-both modes, then a route. Run release-1.6d runs it.
+both modes, then a route. A ``make signoff`` of e9dfe96 in this clone (the
+base stages current, everything from the ECO on run again, with the same
+results up to the fix round's final database) was stopped in the closing
+round's route. Its sessions had read sign-off's two misses exactly (-2.3 ps
+setup, -1.9 ps hold at FF), its hold step repaired 140 endpoints with 138
+buffers to 15.0 ps, but its fix step swapped the pins A and B of
+``_113651_`` (an OR3x1 on the counter path) back to where they were before
+release-1.6c's fix step and read +15.6 ps. The swap leaves the two nets
+without wires, which the session reads by their pins alone, so the move is
+credited with the wire delay of ``net25853`` (35.8 fF from a BUFx5); on
+release-1.6c's routed database the swap in the other direction had been
+worth about 5 ps (-7.3 ps before it, -2.3 ps at sign-off after it). Commit
+e76dd9c drops the closing round, has the fix step's ``repair_timing``
+resize only (``-skip_pin_swap -skip_gate_cloning -skip_buffering
+-skip_buffer_removal``), and puts the hold steps in the fix round after the
+fix step. Run release-1.6d runs it.

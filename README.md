@@ -341,9 +341,15 @@ FF with the flow's constraints (scan enable free) and the shift-mode
 constraints, `setup` repairs slew, capacitance and setup at SS with the
 functional constraints, each legalizing only its new and resized cells while
 the others stay locked and unrouting the nets whose pins changed, and
-`route` unroutes the nets of cells beside a changed cell, routes, fills and
-writes the flow variant `eco`, whose final report and GDS the flow then
-makes. A step is redone when the content of its inputs changed. In
+`route` unroutes the nets of cells beside a changed cell (clock nets
+excepted), routes, fills and writes the flow variant `eco`, whose final
+report and GDS the flow then makes. The route holds every clock net that
+keeps its wires as `FIXED` and shows the router the wide nets' drawn width
+(flow/clock_wires.tcl, since 5918d5f), then reports any held net that
+changed and any router DRC marker that names a wide net
+(build/ulcl/reports/asap7/ulcl/eco/6_0_eco_route_clock_wires.txt and
+`_wide_spacing.txt`). `make clock-wires` compares the final database's
+clock wires with the routed base's and fails if a wide net differs. A step is redone when the content of its inputs changed. In
 release-1.0 the repair steps took about 13 minutes, detailed routing 28 and
 the final report and GDS 6. When the ECO's detailed route stops on a pin
 without an access point (DRT-1231), scripts/eco.sh lists the nets of every
@@ -354,7 +360,8 @@ four attempts.
 
 is the fix round on the ECO's final database, with the extraction of the
 ECO's final report, in which every net has its wires (variant `fix`, steps
-`fix` and `fix_route` of flow/eco.tcl). The ECO's own repair steps see the
+`fix`, `hold_func`, `hold_shift` and `fix_route` of flow/eco.tcl, since
+e76dd9c). The ECO's own repair steps see the
 nets that an earlier step changed without parasitics, which left release-1.1
 with a setup miss that the setup step read as +19.3 ps and with slew misses
 on nets that the ECO route took round. The `fix` step, at SS with the
@@ -364,8 +371,13 @@ pins, so the nets keep their wires and extraction; input paths and hold
 buffers are left alone), then splits each clock leaf whose farthest register
 clock pin reads over 55 ps of slew (a copy of the leaf buffer takes the far
 group of its flip-flops, so no stage is added), then runs `repair_design`
-and `repair_timing -setup`; `fix_route` routes the changed nets and their
-neighbours, and the flow's final report and GDS steps follow.
+and `repair_timing -setup` by sizing alone (no pin swap, buffer, clone or
+buffer removal, whose new nets the session reads by their pins alone: in run
+release-1.6c a pin swap read +13.0 ps there and -2.3 ps at sign-off). The
+hold steps then repair hold at FF in both modes, since the fix step's slew
+repeaters can speed an input path (release-1.6c: -1.9 ps at FF on
+`scan_in[10]`). `fix_route` routes the changed nets and their neighbours,
+and the flow's final report and GDS steps follow.
 
     make views
     make check-views

@@ -30,12 +30,14 @@
 #               place, splits each clock leaf whose farthest register clock
 #               pin is over 55 ps of slew, then repair_design and
 #               repair_timing -setup
-#   hold_func, hold_shift  as in the ECO, after fix: the fix step's slew
-#               repeaters can speed an input path past its hold margin (run
-#               release-1.6c: a repeater on the scan_in[10] net took 32 ps off
-#               that path after the ECO's hold repair, -1.9 ps at FF at
-#               sign-off, and nothing repaired hold after the fix step)
-#   fix_route   as route, for the cells that fix and the hold steps changed
+#   fix_route   as route, for the cells that fix changed
+#
+# Open: the fix step's slew repeaters can speed an input path past its hold
+# margin, and nothing repairs hold after it (run release-1.6c: a repeater on
+# the scan_in[10] net took 32 ps off that path, -1.9 ps at FF at sign-off).
+# Hold steps after the fix step do not serve: they time FF alone, and in run
+# release-1.6d hold_func put an HB2xp67 (69 ps at SS) after
+# u_ingress.hdr_valid_s1 on the counter path, -51.5 ps of setup at SS.
 #
 # The fix round exists because the repair steps see the nets that an earlier
 # step changed without parasitics: in run release-1.1 the setup step read
@@ -774,15 +776,15 @@ if {$step eq "clock"} {
   # to do on register paths: on release-1.1's ECO database it swapped 46 cells on
   # 8 paths and read u_stats.headers_in[31] at +28.3 ps (was -9.5 ps), and
   # repair_timing then resized one cell.
-  # Sizing only: a pin swap, a new buffer, a clone or a removed buffer
-  # leaves nets without wires, which this session reads by their pins alone,
-  # so repair_timing credits the move with the wire's delay. In run
+  # A pin swap, a new buffer, a clone or a removed buffer leaves nets
+  # without wires, which this session reads by their pins alone, so
+  # repair_timing credits the move with the wire's delay: in run
   # release-1.6c a pin swap on _113651_ moved the counter path to
   # u_stats.headers_in[31] from -7.3 to +13.0 ps here, and sign-off read
-  # -2.3 ps; on that run's final database the same step swapped the pins
-  # back and read +15.6 ps. A resized cell keeps its nets' wires here.
-  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal -verbose
+  # -2.3 ps. Sizing alone (run release-1.6d, with hold steps after this one)
+  # read +7.4 ps here, and that run's sign-off missed by 51.5 ps after a hold
+  # buffer on the same path, so the moves stay as in release-1.6c.
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
 } elseif {$step eq "setup"} {
   # Slew, capacitance and fanout to the Liberty limits with margin; long wires
   # are left alone (every routed net is within the die's 428 um).

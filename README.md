@@ -360,8 +360,7 @@ four attempts.
 
 is the fix round on the ECO's final database, with the extraction of the
 ECO's final report, in which every net has its wires (variant `fix`, steps
-`fix`, `hold_func`, `hold_shift` and `fix_route` of flow/eco.tcl, since
-e76dd9c). The ECO's own repair steps see the
+`fix` and `fix_route` of flow/eco.tcl). The ECO's own repair steps see the
 nets that an earlier step changed without parasitics, which left release-1.1
 with a setup miss that the setup step read as +19.3 ps and with slew misses
 on nets that the ECO route took round. The `fix` step, at SS with the
@@ -371,13 +370,15 @@ pins, so the nets keep their wires and extraction; input paths and hold
 buffers are left alone), then splits each clock leaf whose farthest register
 clock pin reads over 55 ps of slew (a copy of the leaf buffer takes the far
 group of its flip-flops, so no stage is added), then runs `repair_design`
-and `repair_timing -setup` by sizing alone (no pin swap, buffer, clone or
-buffer removal, whose new nets the session reads by their pins alone: in run
-release-1.6c a pin swap read +13.0 ps there and -2.3 ps at sign-off). The
-hold steps then repair hold at FF in both modes, since the fix step's slew
-repeaters can speed an input path (release-1.6c: -1.9 ps at FF on
-`scan_in[10]`). `fix_route` routes the changed nets and their neighbours,
-and the flow's final report and GDS steps follow.
+and `repair_timing -setup`; `fix_route` routes the changed nets and their
+neighbours, and the flow's final report and GDS steps follow. Two faults of
+this round are open (runs release-1.6c and release-1.6d): `repair_timing`
+credits a pin swap or a new buffer with the wire delay of the nets it leaves
+without wires (+13.0 ps in the session, -2.3 ps at sign-off on the counter
+path to `u_stats.headers_in[31]`), and nothing repairs the hold that its
+slew repeaters take off an input path (-1.9 ps at FF on `scan_in[10]`).
+Hold steps after the fix step, tried in release-1.6d, time FF alone and put
+a hold buffer on the counter path (-51.5 ps of setup at SS).
 
     make views
     make check-views

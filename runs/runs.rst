@@ -482,3 +482,15 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        pass
      - not read
      - `release-1.6c <release-1.6c.rst>`_
+   * - release-1.6d
+     - e76dd9c (fix step sizes only, hold repair after it), the clone of
+       release-1.6c with the stages before the ECO kept, 14 threads
+     - sign-off: FAIL slack (routing, drc and own checks not read)
+     - -51.5 (sign-off, func, SS, ``u_stats.headers_in[31]``, 10
+       endpoints, after a hold buffer on the path)
+     - 0.23 (sign-off)
+     - met at every corner in both modes
+     - 0
+     - 0 after each route (fix route in its second attempt)
+     - not read
+     - `release-1.6d <release-1.6d.rst>`_

@@ -45,7 +45,7 @@ project's own insertion-delay row in signoff/pending), the way `make ci`
 runs its steps (2cafb6e), and add the clock tree built for latency
 (section Clock tree for latency). From commit 9f02f51 that tree and an
 ECO step that pads early clock gates are the flow's default, which has not
-yet signed off (runs release-1.6a and release-1.6b). Release 1.3 stays
+yet signed off (runs release-1.6a to release-1.6d). Release 1.3 stays
 buildable from its own commit, 573c34c; on main, `CLOCK_TREE=htree`
 builds its tree, but main's ECO reads its constraints differently since
 bc94552 and that combination has not been run.
@@ -114,7 +114,22 @@ runs/release-1.6b.rst):
   clock nets (`clk_band_east_net` from 1,782 to 3,720 ohm), which moved the
   latest core sink from 334.6 ps on the routed base database to 355.3 ps
   and the skew to 89.5 ps, and the input paths lost their hold margin.
-  Keeping the tree's wires through the ECO is the next change.
+- **release-1.6c**, a clean `make signoff` of 5918d5f on 14 threads (2 h 19
+  min to the end of sign-off), holds the tree's wires through the ECO and
+  fix routes (flow/clock_wires.tcl, trial wires-1 in runs/eco-wires.rst):
+  0 held clock nets changed in either route, all seven wide nets as the base
+  route laid them, no spacing marker beside them. It ended `SIGNOFF FAIL` on
+  slack alone, 27 checks passed (routing, drc, clocks, ir, lvs among them):
+  setup -2.3 ps at SS on the counter path to `u_stats.headers_in[31]` and
+  hold -1.9 ps at FF on `scan_in[10]`, one endpoint each, both made by the
+  fix round. The project's clock report on its final database passes every
+  clock target: core insertion 335.6 ps at SS, skew 72.6 ps, control
+  insertion 320.9 ps (runs/release-1.6c.rst).
+- **release-1.6d**, e76dd9c resumed in that clone from the ECO, let the fix
+  step resize only and repaired hold after it. Hold passed, but the hold
+  step put a 69 ps hold buffer on the counter path, which it times at FF
+  alone, and setup missed by 51.5 ps (runs/release-1.6d.rst). Main keeps
+  release-1.6c's fix round (b168299).
 
 ## Targets
 
@@ -134,7 +149,7 @@ ULCL slice design specification).
 | Hold buffers | under 10% of cell area | 4.46% (617.8 um2), 8,475 cells | release-1.3, 573c34c | met |
 | Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,850 um on M7), M8 and M9 straps | release-1.3, 573c34c | met |
 | Core skew | 80 ps with macro latency | 63.9 ps at SS, SRAM clock pins 37.4 ps (the SRAM views give no internal latency, so zero is counted) | release-1.3, 573c34c | met |
-| Insertion delay | 350 ps core, 420 ps control | 419.9 ps core (mean 385.7), 407.8 ps control at SS; the latency tree gives 330.5 ps core, 321.4 ps control and 67.9 ps skew on the final database of run release-1.6a, which failed sign-off on other checks, and 355.3 ps core in run release-1.6b, whose ECO route rerouted the wide clock nets; neither is released | release-1.3, 573c34c; release-1.6a, 9f02f51; release-1.6b, bc94552 | core missed in release 1.3; control met |
+| Insertion delay | 350 ps core, 420 ps control | 419.9 ps core (mean 385.7), 407.8 ps control at SS; the latency tree gives 335.6 ps core, 320.9 ps control and 72.6 ps skew on the final database of run release-1.6c, which failed sign-off on slack alone (-2.3 ps setup, -1.9 ps hold), and is not released | release-1.3, 573c34c; release-1.6c, 5918d5f | core missed in release 1.3; control met |
 | Idle power | at most 15% of full load | 14.19% (11.446 of 80.656 mW, TT, extracted) | release-1.3, 573c34c | met |
 | Static IR drop | at most 3% per rail | 1.95% VDD, 2.15% VSS | release-1.3, 573c34c | met |
 | Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.298, 0.290 and 0.306 ns); every port buffered | release-1.3, 573c34c | met |
@@ -245,9 +260,13 @@ Open, with their figures in signoff/pending and runs/release-1.3.rst:
   report alone. The tree built for latency, the fifth attempt, meets it at
   330.5 ps with 67.9 ps of skew on the final database of run release-1.6a,
   which failed sign-off on faults fixed since, and run release-1.6b lost it
-  (355.3 ps) when the ECO route rerouted the wide clock nets (section Clock
-  tree for latency). Keeping the tree's wires through the ECO and a clean
-  release run are next.
+  (355.3 ps) when the ECO route rerouted the wide clock nets. Since 5918d5f
+  the ECO and fix routes keep the tree's wires, and run release-1.6c, a
+  clean run, meets it at 335.6 ps with 72.6 ps of skew but fails sign-off
+  on one setup endpoint (-2.3 ps) and one hold endpoint (-1.9 ps), both from
+  the fix round (section Clock tree for latency). Closing those two in the
+  fix round without the one breaking the other (run release-1.6d) and a
+  clean release run are next.
 - Both routes after the flow's own stop once on DRT-1231 in release-1.3:
   the ECO route at `u_table_port.read_word[99]/D`, the fix route at
   `u_rewrite.template_staged[281]/SE`. scripts/eco.sh lists the nets within

@@ -883,7 +883,10 @@ encoded again without the rectangles. In run release-1.6b, before this, the
 ECO route rerouted ``clk_band_east_net`` (1,782 to 3,720 ohm), the repair
 steps unrouted 852 clock nets, the latest core sink moved from 334.6 to
 355.3 ps, and new nets lay 64 nm beside wide segments where the spacing table
-asks 72 nm.
+asks 72 nm. In run release-1.6c, with these rules, 959 of 969 clock nets and
+all seven wide nets came through both routes as the base route laid them,
+sign-off's routing check passed, and the latest core sink moved by 1.0 ps
+(334.6 to 335.6 ps at SS).
 
 Per-macro clock arrivals, insertion and skew at SS, TT and FF are measured by
 ``make clock-report`` (scripts/clock_report.sh), one corner a session, because

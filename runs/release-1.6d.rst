@@ -60,9 +60,9 @@ that the path had at SS. In the ECO round the hold steps come before the
 setup step, which repairs what they cost at SS; after the fix step nothing
 does.
 
-The other checks that had finished when this record was written (lock
-through sdc, with lvs, power, ir and clocks) passed; routing, drc and the own
-checks had not finished, and are not read here.
+The other checks that had finished (lock through sdc, with lvs, power, ir
+and clocks) passed. The run was then stopped, before routing, drc and the
+own checks ended; they are not read here.
 
 What follows
 ============

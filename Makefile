@@ -165,15 +165,16 @@ eco: final
 # The fix round on the ECO's final database and its final report's
 # extraction, in which every net has its wires (flow/eco.tcl, steps fix and
 # fix_route): clock leaves over 55 ps of slew at SS are split, then slew and
-# setup are repaired at SS, the changed nets routed, and the flow's final
-# report and GDS steps run in the variant fix. Run release-1.6d tried sizing
-# alone with hold repair after it (commit e76dd9c), which missed setup by
-# 51.5 ps; these are release-1.6c's steps again.
+# setup are repaired at SS (setup by sizing alone), hold at FF in both modes
+# away from the nets on paths with little setup slack at SS, the changed nets
+# routed, and the flow's final report and GDS steps run in the variant fix.
+# Run release-1.6d had sizing alone and the hold steps without that guard
+# (commit e76dd9c) and missed setup by 51.5 ps on a hold buffer.
 FIX_VARIANT := fix
 FIX_RESULTS := $(WORK_HOME)/results/asap7/ulcl/$(FIX_VARIANT)
 
 fix: eco
-	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(FIX_VARIANT)' ECO_BASE=$(ECO_RESULTS) ECO_DIR=$(FIX_RESULTS) ECO_STEPS='fix fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
+	ORFS_RUN='$(ORFS) FLOW_VARIANT=$(FIX_VARIANT)' ECO_BASE=$(ECO_RESULTS) ECO_DIR=$(FIX_RESULTS) ECO_STEPS='fix hold_func hold_shift fix_route' ECO_BASE_SDC=6_1_fill.sdc scripts/eco.sh
 
 # The clock nets' wires of the final database against the routed base: the
 # ECO and fix routes hold them (flow/clock_wires.tcl); fails if a wide net differs

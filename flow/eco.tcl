@@ -29,15 +29,17 @@
 #               cells of register paths under 20 ps of setup slack to SLVT in
 #               place, splits each clock leaf whose farthest register clock
 #               pin is over 55 ps of slew, then repair_design and
-#               repair_timing -setup
-#   fix_route   as route, for the cells that fix changed
-#
-# Open: the fix step's slew repeaters can speed an input path past its hold
-# margin, and nothing repairs hold after it (run release-1.6c: a repeater on
-# the scan_in[10] net took 32 ps off that path, -1.9 ps at FF at sign-off).
-# Hold steps after the fix step do not serve: they time FF alone, and in run
-# release-1.6d hold_func put an HB2xp67 (69 ps at SS) after
-# u_ingress.hdr_valid_s1 on the counter path, -51.5 ps of setup at SS.
+#               repair_timing -setup by sizing alone; lists the nets on paths
+#               under ULCL_ECO_SETUP_GUARD ps of setup slack (the guard)
+#   hold_func, hold_shift  as in the ECO, with the guarded nets marked
+#               dont_touch: the fix step's slew repeaters can speed an input
+#               path past its hold margin (run release-1.6c: a repeater on the
+#               scan_in[10] net took 32 ps off that path after the ECO's hold
+#               repair, -1.9 ps at FF at sign-off), and a hold step, which
+#               times FF alone, must not put its buffer on a path that the
+#               fix step left with little setup slack at SS (run release-1.6d:
+#               an HB2xp67 after u_ingress.hdr_valid_s1, -51.5 ps at SS)
+#   fix_route   as route, for the cells that fix and the hold steps changed
 #
 # The fix round exists because the repair steps see the nets that an earlier
 # step changed without parasitics: in run release-1.1 the setup step read
@@ -757,6 +759,87 @@ foreach net [$block getNets] {
   set pins([$net getName]) [lsort $list]
 }
 
+# The nets whose driver (a cell's output or an input port) has under
+# $limit ps of setup slack in this session, written one a line to $file with
+# the slack: the nets that the hold steps after the fix step leave alone
+proc ulcl_setup_guard {limit file} {
+  set rows {}
+  set timed 0
+  set untimed 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin ""
+    set iterm [$net getFirstOutput]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    } else {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set pin [get_ports -quiet [$bterm getName]]
+        }
+      }
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      if {$slack in {INF inf Inf}} {
+        incr untimed
+        continue
+      }
+      error "ULCL ECO fix: setup slack '$slack' of [get_full_name $pin] not understood"
+    }
+    incr timed
+    if {$slack < $limit} {
+      lappend rows [list [$net getName] $slack]
+    }
+  }
+  if {$timed == 0} {
+    error "ULCL ECO fix: no net driver has a setup slack"
+  }
+  set f [open $file w]
+  foreach row $rows {
+    puts $f "[lindex $row 0] [format %.1f [lindex $row 1]]"
+  }
+  close $f
+  puts "ULCL ECO fix: [llength $rows] of $timed timed nets under $limit ps of setup slack at SS ($untimed untimed), listed for the hold steps"
+}
+
+# The nets listed by ulcl_setup_guard, marked dont_touch for hold repair
+proc ulcl_guard_nets {file} {
+  if {![file readable $file]} {
+    error "ULCL ECO $::step: $file is missing"
+  }
+  set f [open $file]
+  set names {}
+  foreach line [split [read $f] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "ULCL ECO $::step: line '$line' of $file not understood"
+    }
+    lappend names [lindex $line 0]
+  }
+  close $f
+  set nets {}
+  foreach name $names {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "ULCL ECO $::step: guarded net $name not found"
+    }
+    lappend nets $net
+  }
+  if {[llength $nets]} {
+    set_dont_touch $nets
+  }
+  puts "ULCL ECO $::step: [llength $nets] nets under the setup guard at SS kept from hold repair"
+  return $nets
+}
+
 remove_fillers
 if {$step eq "clock"} {
   ulcl_clock_pads 70.0 8.0 33.0 2
@@ -784,14 +867,39 @@ if {$step eq "clock"} {
   # -2.3 ps. Sizing alone (run release-1.6d, with hold steps after this one)
   # read +7.4 ps here, and that run's sign-off missed by 51.5 ps after a hold
   # buffer on the same path, so the moves stay as in release-1.6c.
-  repair_timing -setup -setup_margin 10 -skip_last_gasp -verbose
+  # Sizing only: a pin swap, a new buffer, a clone or a removed buffer
+  # leaves nets without wires, which this session reads by their pins alone,
+  # so repair_timing credits the move with the wire's delay. In run
+  # release-1.6c a pin swap on _113651_ moved the counter path to
+  # u_stats.headers_in[31] from -7.3 to +13.0 ps here, and sign-off read
+  # -2.3 ps. A resized cell keeps its nets' extraction in this session; in
+  # run release-1.6d sizing alone upsized 8 cells on that path and read
+  # +7.4 ps.
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  ulcl_setup_guard $::env(ULCL_ECO_SETUP_GUARD) $results/6_0_eco_fix_setup_guard.txt
 } elseif {$step eq "setup"} {
   # Slew, capacitance and fanout to the Liberty limits with margin; long wires
   # are left alone (every routed net is within the die's 428 um).
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose
   repair_timing -setup -setup_margin 20 -skip_last_gasp -verbose
 } else {
+  # After the fix step, the nets on paths under the guard of setup slack at
+  # SS are kept from hold repair: it times FF alone, and puts its buffer at
+  # the first net of the failing path counted from the launch point whose
+  # loads miss hold; a net marked dont_touch is passed over, so the buffer
+  # goes on a later net of the path that has the slack for it. In run
+  # release-1.6d the hold step put an HB2xp67 (69 ps at SS) on the output of
+  # u_ingress.hdr_valid_s1, ahead of the counter path to
+  # u_stats.headers_in[31] (+7.4 ps at SS), and sign-off read -51.5 ps.
+  set guarded {}
+  if {"fix" in [lrange $order 0 [expr {[lsearch -exact $order $step] - 1}]]} {
+    set guarded [ulcl_guard_nets $results/6_0_eco_fix_setup_guard.txt]
+  }
   repair_timing -hold -hold_margin $::env(ULCL_ECO_HOLD_MARGIN) -verbose
+  if {[llength $guarded]} {
+    unset_dont_touch $guarded
+  }
 }
 
 # Legalize only new and resized cells: every other cell is locked while

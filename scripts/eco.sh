@@ -17,6 +17,9 @@ set -euo pipefail
 : "${ORFS_RUN:?}" "${ECO_BASE:?}" "${ECO_DIR:?}"
 here=$(cd "$(dirname "$0")/.." && pwd)
 export ULCL_ECO_HOLD_MARGIN=${ULCL_ECO_HOLD_MARGIN:-15}
+# Setup slack at SS (ps) under which the fix step lists a net for the hold
+# steps after it to leave alone
+export ULCL_ECO_SETUP_GUARD=${ULCL_ECO_SETUP_GUARD:-100}
 ECO_STEPS=${ECO_STEPS:-hold_func hold_shift setup route}
 ECO_BASE_SDC=${ECO_BASE_SDC:-6_final.sdc}
 last=${ECO_STEPS##* }
@@ -24,7 +27,7 @@ mkdir -p "$ECO_DIR"
 
 digest() { sha1sum "$@" | awk '{print $1}' | sha1sum | awk '{print $1}'; }
 
-scripts_digest=$(cd "$here" && { digest flow/eco.tcl flow/spef_drop.awk flow/ulcl.sdc flow/ulcl_func.sdc flow/ulcl_shift.sdc flow/route_congestion.tcl flow/clock_wires.tcl flow/eco_unblock.tcl; echo "margin $ULCL_ECO_HOLD_MARGIN"; } | sha1sum | awk '{print $1}')
+scripts_digest=$(cd "$here" && { digest flow/eco.tcl flow/spef_drop.awk flow/ulcl.sdc flow/ulcl_func.sdc flow/ulcl_shift.sdc flow/route_congestion.tcl flow/clock_wires.tcl flow/eco_unblock.tcl; echo "margin $ULCL_ECO_HOLD_MARGIN guard $ULCL_ECO_SETUP_GUARD"; } | sha1sum | awk '{print $1}')
 base_digest=$(digest "$ECO_BASE/6_final.odb" "$ECO_BASE/$ECO_BASE_SDC" "$ECO_BASE/6_final.spef")
 
 input=$base_digest

@@ -494,3 +494,15 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after each route (fix route in its second attempt)
      - not read
      - `release-1.6d <release-1.6d.rst>`_
+   * - guard-1
+     - eb58955 fix round (sizing alone, hold steps with the setup guard) by
+       hand on release-1.6c's ECO database, 14 threads; sign-off on 8
+     - sign-off: SIGNOFF PASS (29 passed)
+     - +7.7 (sign-off, func, SS, ``u_stats.headers_in[31]``)
+     - 0 (sign-off)
+     - +12.0 (sign-off, func, FF); +28.3 at SS, +22.4 at TT
+     - 0
+     - 0 after the fix route (second attempt, after DRT-1231); sign-off
+       routing and drc pass
+     - not read
+     - `fix-guard <fix-guard.rst>`_

@@ -345,7 +345,10 @@ closed, no test or run shows it yet.
        delays from the per-micron figures.
      - Trial tree-26 at global route (run record Clock tree for latency), in
        which every sink is measured, and run release-1.5 on its routed
-       database: latest core sink 334.9 ps, control 321.0 ps at SS.
+       database: latest core sink 334.9 ps, control 321.0 ps at SS. Run
+       release-1.6 (release 1.6, commit eb58955), on its final database:
+       latest core sink 335.4 ps, latest SRAM clock pin 302.0 ps, control
+       320.8 ps at SS, and sign-off passes.
    * - DR-31
      - The plan did not say that the macro feeds hang on the taps and take
        pads like every other branch. Read without the tap, an SRAM clock pin
@@ -375,7 +378,11 @@ closed, no test or run shows it yet.
        route). Not closed: on the routed database of run release-1.5 the
        spread is 81.2 ps at SS (67.6 at TT, 62.8 at FF), 1.2 ps over 80 ps,
        because branches moved by up to 23 ps against the placement
-       estimates that set the pads.
+       estimates that set the pads. Closed by the ECO's ``clock`` step, which pads
+       again on the routed extraction: on the final database of run
+       release-1.6 the spread is 72.3 ps at SS (62.0 at TT, 60.4 at FF),
+       and sign-off's port register skew is at most 30.2 ps at every
+       corner.
    * - DR-34
      - The divider gate is cloned after the constraints are written, so
        ``ctl_clk`` might cover only the original gate's registers.

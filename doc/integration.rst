@@ -8,8 +8,8 @@ session lookup on the west and egress encapsulation on the east. The outline
 was fixed at RTL freeze, commit 35eb53c. Signals use M1 to M7 inside the
 block, and M8 and M9 carry its power mesh, so you must not route top-level
 signals over it on M8 or M9. The ports and their behaviour are specified in
-the ULCL slice interface. The block is signed off in run release-1.3
-(release 1.3, commit 573c34c); what it leaves open is under Known limits.
+the ULCL slice interface. The block is signed off in run release-1.6
+(release 1.6, commit eb58955); what it leaves open is under Known limits.
 
 
 Ports and budgets
@@ -53,7 +53,7 @@ Pin order
 The pin order below is offered to the chip top and has not yet been accepted.
 The exact coordinates of every pin are in the pin table delivered with the
 block (``make pin-table``, committed as doc/pin_table.txt from the final
-database of run release-1.3). Both header
+database of run release-1.6, the same pins as release-1.3's). Both header
 edges have the same order from south to north, so session lookup and egress
 can route to the block without crossings:
 
@@ -105,9 +105,9 @@ re-time the bus on ``core_clk``. The master may use 1,000 ps from a
 ``ctl_clk_out`` edge at the pin to deliver an input to the block pin, and the
 block delivers its outputs within 1,000 ps of that edge.
 
-In run release-1.3 ``ctl_clk_out`` leaves its pin 376.4 ps after ``core_clk``
-at SS (297.4 ps at TT, 255.5 ps at FF), and the ``ctl_clk`` registers are
-clocked at 384.8 ps on average at SS.
+In run release-1.6 ``ctl_clk_out`` leaves its pin 278.4 ps after ``core_clk``
+at SS (215.5 ps at TT, 181.3 ps at FF), and the ``ctl_clk`` registers are
+clocked at 299.5 ps on average at SS (243.0 ps at TT, 213.6 ps at FF).
 
 ``ctl_clk_out`` stops while a core reset is in effect and restarts two
 ``core_clk`` edges after the reset ends. In the ``shift`` mode ``scan_en``
@@ -160,7 +160,7 @@ Power
 =====
 
 The block power pins, VDD and VSS, are the block's M9 straps (20 of each in
-run release-1.3). Connect them from the top-level mesh over the whole block, not at
+run release-1.6). Connect them from the top-level mesh over the whole block, not at
 its edges only, because the block's IR drop is judged with every M9 pin held
 at the supply.
 
@@ -184,10 +184,9 @@ The specification limits static IR drop to 3% per rail, and the drop of the
 top-level grid adds to the drop inside the block. The block is planned to take
 at most 2% from its M9 pins to the farthest cell, which leaves 1% for the
 top-level grid from the supply to those pins. The block drop in run
-release-1.3 is 1.95% on VDD and 2.15% on VSS, on the final database with
-the workload's activity (sign-off ``ir``). VSS is 0.15% over the 2% planned
-for the block, so the top-level grid must keep its own share of the VSS drop
-to 0.85%. The IR
+release-1.6 is 1.88% on VDD and 1.86% on VSS, on the final database with
+the workload's activity (sign-off ``ir``), within the 2% planned for the
+block (release 1.3 had 2.15% on VSS). The IR
 assumption for the macros is 5 mW for each ``fakeram7_2048x39`` and 3 mW for
 each other macro, 87 mW in all, 45 mW of it along the trie row at the top of
 the block.
@@ -221,7 +220,7 @@ the AXI4-Lite budgets of the functional mode kept. The AXI4-Lite master still
 runs on ``ctl_clk_out``.
 
 In the models ``ctl_clk_out`` is an output with an arc from ``core_clk``
-(364 ps to its rising edge at SS with a 5.76 fF load in run release-1.3), not a clock. You must
+(270 ps to its rising edge at SS with a 5.76 fF load in run release-1.6), not a clock. You must
 define it as a generated clock at the block pin, divided by 2 from
 ``core_clk`` with edges 1, 2 and 5, and time the AXI4-Lite paths over two
 ``core_clk`` cycles. The block samples its
@@ -253,39 +252,41 @@ report of the placed design.
 Clock arrivals
 ==============
 
-These are the arrivals of ``core_clk`` in run release-1.3 (release 1.3,
-commit 573c34c), in ps after the edge at the ``core_clk`` pin, from ``make
-clock-report`` on the final database with its extraction. Each SRAM arrival
-is its clock pin plus the macro's own clock latency, which is zero for all
-three macros, because their views give none.
+These are the arrivals of ``core_clk`` in run release-1.6 (release 1.6,
+commit eb58955), in ps after the edge at the ``core_clk`` pin, from ``make
+clock-report`` on the final database with its extraction (table written by
+scripts/arrival_table.py from that report). Each SRAM arrival is its clock
+pin plus the macro's own clock latency, which is zero for all three macros,
+because their views give none. The latest core sink is at 335.4 ps at SS
+(270.3 ps at TT, 237.6 ps at FF), the earliest at 263.1 ps.
 
 =======================================  =====  =====  =====
 Sinks                                    SS     TT     FF
 =======================================  =====  =====  =====
-Flip-flops, mean                         385.7  311.0  272.0
-Trie level 0                             380.6  306.1  266.9
-Trie level 1                             376.3  302.2  263.0
-Trie level 2                             381.0  306.6  267.3
-Trie level 3                             376.3  301.6  262.1
-Trie level 4                             384.0  309.8  270.6
-Trie level 5                             373.5  299.0  259.7
-Trie level 6                             358.0  288.7  252.5
-Trie level 7                             375.8  302.7  264.8
-Context                                  363.0  293.2  256.6
-Prefix bank 0                            375.2  301.2  262.1
-Prefix bank 1                            376.2  302.0  262.7
-Prefix bank 2                            369.8  297.0  258.6
-Prefix bank 3                            369.5  296.6  258.1
-Prefix bank 4                            375.0  300.4  261.1
-Prefix bank 5                            375.6  300.9  261.5
-Prefix bank 6                            373.2  298.8  259.4
-Prefix bank 7                            373.3  298.8  259.4
-Template B0                              364.4  293.8  256.8
-Template B1                              363.8  293.3  256.3
-Hold H0                                  391.2  312.5  271.1
-Hold H1                                  395.4  314.9  272.5
-Hold H2                                  389.4  315.0  276.4
-Hold H3                                  386.1  311.7  273.0
+Flip-flops, mean                         289.6  232.1  202.4
+Trie level 0                             287.7  233.1  204.1
+Trie level 1                             289.6  228.6  195.8
+Trie level 2                             288.5  233.8  204.8
+Trie level 3                             276.2  219.3  189.2
+Trie level 4                             265.7  214.0  186.6
+Trie level 5                             273.1  216.9  187.3
+Trie level 6                             268.3  213.8  184.9
+Trie level 7                             292.5  230.3  198.0
+Context                                  268.1  213.7  184.8
+Prefix bank 0                            293.5  232.5  199.6
+Prefix bank 1                            294.5  233.2  200.2
+Prefix bank 2                            296.0  234.8  201.9
+Prefix bank 3                            295.8  234.7  201.8
+Prefix bank 4                            274.9  218.1  188.3
+Prefix bank 5                            275.3  218.4  188.5
+Prefix bank 6                            274.9  218.1  188.2
+Prefix bank 7                            274.1  217.8  188.2
+Template B0                              285.3  231.6  203.9
+Template B1                              285.1  231.5  203.8
+Hold H0                                  273.0  220.9  194.1
+Hold H1                                  270.9  216.3  188.3
+Hold H2                                  302.0  245.0  215.9
+Hold H3                                  294.4  238.5  209.9
 =======================================  =====  =====  =====
 
 The SRAM latencies come from typical-only views, so the SRAM arrivals at SS
@@ -295,32 +296,26 @@ and FF are estimates.
 Idle and full-load power
 ========================
 
-In run release-1.3 the block draws 11.446 mW idle and 80.656 mW at full load
-in its cells, so idle power is 14.19% of full load, within the
+In run release-1.6 the block draws 10.680 mW idle and 78.723 mW at full load
+in its cells, so idle power is 13.57% of full load, within the
 specification's 15%. Both figures are at the TT corner, with the parasitics
 extracted from the final database (the fix round's), and come from ``make
 idle-power``. Their activity is a simulation of the final netlist in two
 bench runs: ``+test=idle`` (2,000 cycles with the clocks running and no
 header or register access) and ``+test=workload`` (400 headers back to back
 during table writes, from the first header offered to the last beat taken).
-The sign-off power check of the same run gives 170.1 mW at TT for the
-workload run, 115.8 mW of it in the SRAMs, whose power is only what their
+The sign-off power check of the same run gives 168.2 mW at TT for the
+workload run, 115.7 mW of it in the SRAMs, whose power is only what their
 views state, so the SRAM share is an estimate.
 
 
 Known limits
 ============
 
-* Core clock insertion delay is 419.9 ps at the latest sink at SS in run
-  release-1.3, against 350 ps in the specification (mean 385.7 ps; control
-  407.8 ps meets 420 ps). Ten stages from the south-edge ``core_clk`` pin
-  to a flip-flop cost 20 to 60 ps each at SS. Skew (63.9 ps) and the port
-  register skew (25.9 ps) meet their limits, and the budgets above count
-  from the mean arrival, so the top level clocks its registers on the
-  other side of the header ports in step with the arrivals given here.
 * The scan outputs are not buffered to the 5 fF output load of the
   constraints: ``scan_out[3]``, ``scan_out[1]`` and ``scan_out[0]`` have
-  0.414, 0.378 and 0.320 ns of slew at SS in run release-1.3. They are
+  0.414, 0.378 and 0.320 ns of slew at SS in run release-1.3 (not read
+  again in release 1.6, whose scan outputs are driven the same way). They are
   used while shifting at 100 MHz.
 * The SRAM views are typical only. Every figure that rests on them at SS and
   FF is an estimate, among them the timing of paths through the SRAMs and the

@@ -888,6 +888,12 @@ all seven wide nets came through both routes as the base route laid them,
 sign-off's routing check passed, and the latest core sink moved by 1.0 ps
 (334.6 to 335.6 ps at SS).
 
+In run release-1.6 (commit eb58955), the first release of this tree, the
+routed and extracted final database gives the latest core sink at 335.4 ps
+at SS (270.3 ps at TT), 72.3 ps of skew, SRAM clock pins within 36.3 ps and
+the latest control sink at 320.8 ps; sign-off passes, with clock slew at TT
+at 34.8 ps and the port registers within 30.2 ps of the mean.
+
 Per-macro clock arrivals, insertion and skew at SS, TT and FF are measured by
 ``make clock-report`` (scripts/clock_report.sh), one corner a session, because
 with several corners loaded the generated clocks get mixed latencies.

@@ -506,3 +506,15 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        routing and drc pass
      - not read
      - `fix-guard <fix-guard.rst>`_
+   * - release-1.6
+     - eb58955 (fix round: sizing alone, hold steps with the setup guard),
+       clean clone, 14 threads
+     - sign-off: SIGNOFF PASS (28 passed); every own check passes (clock report: core insertion 335.4 ps, skew 72.3 ps)
+     - +7.7 (sign-off, func, SS, ``u_stats.headers_in[31]``)
+     - 0 (sign-off)
+     - +12.0 (sign-off, func and shift, FF); +22.4 at TT, +28.3 at SS
+     - 0
+     - 0 after each route (ECO route in one attempt, fix route in its
+       second, after DRT-1231); sign-off routing, drc and lvs pass
+     - not read
+     - `release-1.6 <release-1.6.rst>`_

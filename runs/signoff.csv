@@ -4,15 +4,15 @@ ulcl,bench_header_interval_cycles,2
 ulcl,bench_latency_cycles,18
 ulcl,bench_workload_end_ns,3540
 ulcl,bench_workload_start_ns,2722
-ulcl,cell_area_um2,13843
+ulcl,cell_area_um2,13709.3
 ulcl,core_area_um2,119863
 ulcl,die_area_um2,122934
 ulcl,excepted_endpoints,6
 ulcl,exceptions,3
-ulcl,hold_slack_ns,0.006841
+ulcl,hold_slack_ns,0.011983
 ulcl,period_ns,1
-ulcl,power_mw,170.142
-ulcl,setup_slack_ns,0.014318
+ulcl,power_mw,168.199
+ulcl,setup_slack_ns,0.007726
 ulcl,synth_cells,84416
-ulcl,timed_endpoints,72148
-ulcl,wire_length_um,1.34061e+06
+ulcl,timed_endpoints,72194
+ulcl,wire_length_um,1.34306e+06

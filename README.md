@@ -9,9 +9,9 @@ with the outer header of that branch, its lengths and IPv4 checksum filled
 in. It is one flat block, `ulcl`, on the ASAP7 PDK at a 1.0 GHz core clock,
 with 23 SRAM macros and an AXI4-Lite control port at 500 MHz.
 
-![Routed design of run release-1.3, each unit in its own colour](runs/release-1.3-routed.png)
+![Routed design of run release-1.6, each unit in its own colour](runs/release-1.6-routed.png)
 
-The picture is the routed design of run release-1.3 (release 1.3), drawn by
+The picture is the routed design of run release-1.6 (release 1.6), drawn by
 `make picture-final`, macros outlined: the trie row along the north edge
 with the context table at its east end, the prefix banks in the south-west,
 the four hold macros in one column on the east edge and the template pair in
@@ -19,48 +19,49 @@ the north-east corner. Cells are coloured by unit: ingress blue, extract
 orange, trie levels green, source match cyan, result store purple, egress
 red, rewrite pink, table port olive, control registers grey, repair, clock
 and fill cells light grey. The congestion picture of the same run is
-runs/release-1.3-congestion.png (3 tiles with overflow 3 in the last global
+runs/release-1.6-congestion.png (1 tile with overflow 1 in the last global
 route pass that reported any; the final global route has none).
 
-## Release 1.3
+## Release 1.6
 
-Release 1.3 is commit 573c34c and its records. **The design signs off:**
-run release-1.3, one `make signoff` from a clean checkout of 573c34c with an
-empty build folder and an empty HOME on 12 threads, ends `SIGNOFF PASS ulcl:
+Release 1.6 is commit eb58955 and its records. **The design signs off, and
+every target in the table below is met, core clock insertion delay
+included** (the cell count stays over the specification's estimate, which is
+not a limit):
+run release-1.6, one `make signoff` from a clean checkout of eb58955 with an
+empty build folder and an empty HOME on 14 threads, ends `SIGNOFF PASS ulcl:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-(runs/release-1.3.rst, runs/reports/release-1.3-signoff.txt). No stage was
-resumed or kept: synthesis, the flow to GDS, the ECO, the fix round, the
-whole sign-off in both modes at SS, TT and FF, the views and the own checks
-all ran in that one invocation, and sign-off compared the project's copy
-of the locked limits (`lock` passes). Setup at SS is met by 14.3 ps, hold by 6.8 ps at
-FF. The own checks of the same run pass but one: scan shift
-through all sixteen chains, design figures (SLVT 3.80% of cells, hold
-buffers 4.46% of cell area), idle power (14.19%), four-state in both reset
-orders, and the views with their read-backs. The clock report fails on
-core insertion delay alone (419.9 ps against 350 ps; skew 63.9 ps meets
-80 ps), which stays listed in signoff/pending with its cause, so the
-`make signoff` target ends with an error from that report. Later commits
-change records and documents (the run records, README, doc/ and the
-project's own insertion-delay row in signoff/pending), the way `make ci`
-runs its steps (2cafb6e), and add the clock tree built for latency
-(section Clock tree for latency). From commit 9f02f51 that tree and an
-ECO step that pads early clock gates are the flow's default, which has not
-yet signed off (runs release-1.6a to release-1.6d). Release 1.3 stays
-buildable from its own commit, 573c34c; on main, `CLOCK_TREE=htree`
-builds its tree, but main's ECO reads its constraints differently since
-bc94552 and that combination has not been run.
+(runs/release-1.6.rst, runs/reports/release-1.6-signoff.txt). No stage was
+resumed or kept, and sign-off compared the project's copy of the locked
+limits (`lock` passes). Setup at SS is met by 7.7 ps (the counter path
+`u_ingress.hdr_valid_s1` to `u_stats.headers_in[31]`), hold by 12.0 ps at
+FF in both modes. Every own check of the same run passes: the
+clock report (core insertion 335.4 ps at SS against 350 ps, skew 72.3 ps,
+control insertion 320.8 ps), scan shift through all sixteen chains, design
+figures (SLVT 3.52% of cells, hold buffers 3.97% of cell area), idle power
+(13.57%), four-state in both reset orders, and the views with their
+read-backs, so `make signoff` ends without an error (3 h 23 min).
 
-What changed from release 1.2 is the fix round's `fix` step (commit
-8b71892): before any repair, every RVT or LVT cell on a register path under
-20 ps of setup slack takes its SLVT twin in place, and cells changed only in
-threshold keep their nets' wires. The counter path `u_ingress.hdr_valid_s1`
-to `u_stats.headers_in[31]`, which missed by 0.3 ps in release 1.2, read
-+27.5 ps in the session after the swap of two cells and +27.1 ps at
-sign-off, since nothing on it was rerouted.
+Release 1.6 has the clock tree built for latency (section Clock tree for
+latency): the core insertion delay, which release 1.3 missed at 419.9 ps, is
+335.4 ps at the latest sink at SS against 350 ps, with 72.3 ps of
+skew against 80 ps and a control insertion of 320.8 ps against 420 ps. What
+made the run sign off, after runs release-1.6a to release-1.6d, is the fix
+round of commit eb58955: its setup repair resizes only, and hold repair at
+FF follows it with the nets of paths under 100 ps of setup slack at SS kept
+out of reach (section Build and test, `make fix`; trial guard-1 in
+runs/fix-guard.rst). Later commits change records and documents only.
+signoff/pending is empty.
+
+Release 1.3 (commit 573c34c, run release-1.3) was the signed-off release
+before it, with the insertion delay as its one listed miss; it stays
+buildable from its own commit. On main, `CLOCK_TREE=htree` builds release
+1.3's tree, but main's ECO and fix round differ from 573c34c's and that
+combination has not been run.
 
 ## Clock tree for latency
 
-The next release aims at the core insertion delay that release 1.3 misses.
+Release 1.6 meets the core insertion delay that release 1.3 missed.
 `flow/clock_tree_latency.tcl` reaches a node buffer in the middle of every
 tile along the trunk, the band and the tile column, buffered by wire length,
 with the trunk, band and spines three times as wide, taps only where a tile has
@@ -90,8 +91,7 @@ pads, on the routed extraction at SS, every clock gate whose earliest sink
 comes more than 70 ps before the latest core sink (trial clock-1 on
 release-1.5's routed database: spread 81.2 ps before, 72.5 ps after with
 the pads' nets by their pins). Since commit 9f02f51 `make signoff` builds
-this tree by default. Until a release run of it signs off, release 1.3
-(573c34c) stays the signed-off release.
+this tree by default; release 1.6 is its first release.
 
 Two runs of the default flow followed (runs/release-1.6a.rst,
 runs/release-1.6b.rst):
@@ -128,8 +128,14 @@ runs/release-1.6b.rst):
 - **release-1.6d**, e76dd9c resumed in that clone from the ECO, let the fix
   step resize only and repaired hold after it. Hold passed, but the hold
   step put a 69 ps hold buffer on the counter path, which it times at FF
-  alone, and setup missed by 51.5 ps (runs/release-1.6d.rst). Main keeps
-  release-1.6c's fix round (b168299).
+  alone, and setup missed by 51.5 ps (runs/release-1.6d.rst).
+- **release-1.6**, a clean `make signoff` of eb58955 on 14 threads, keeps
+  the sizing-only setup repair and the hold steps after it, and keeps the
+  hold steps off every net on a path under 100 ps of setup slack at SS.
+  It ends `SIGNOFF PASS`: setup +7.7 ps at SS on the counter path, hold
+  +12.0 ps at FF, `scan_in[10]` +19.6 ps. The clock report passes: core
+  insertion 335.4 ps, skew 72.3 ps, control 320.8 ps
+  (runs/release-1.6.rst).
 
 ## Targets
 
@@ -138,24 +144,24 @@ ULCL slice design specification).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.3, 573c34c | met |
-| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.3, 573c34c | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | +14.3 ps (`u_rewrite.g_port_lane[23].select[3]` to `hdr_out_data[372]`), +20.2 ps between registers; +27.1 ps on the `u_stats.headers_in[31]` counter path that missed in release 1.2 | release-1.3, 573c34c | met |
-| Hold, 10 ps, both modes | slack not negative | +6.8 ps at FF, +12.7 ps at TT, +14.9 ps at SS in `func`; +6.8, +12.5 and +14.4 ps in `shift` | release-1.3, 573c34c | met |
-| Cells | about 48,000 (estimate) | 84,416 synthesized, 95,828 logic cells in the final database (design figures) | release-1.3, 573c34c | over the estimate, see below |
-| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.3, 573c34c | met |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0 and fix route 0 (each in its second attempt, after DRT-1231), sign-off drc and lvs pass | release-1.3, 573c34c | met |
-| SLVT share | at most 32% of cells | 3.80% by count (3,644 cells), 4.15% by area | release-1.3, 573c34c | met |
-| Hold buffers | under 10% of cell area | 4.46% (617.8 um2), 8,475 cells | release-1.3, 573c34c | met |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,850 um on M7), M8 and M9 straps | release-1.3, 573c34c | met |
-| Core skew | 80 ps with macro latency | 63.9 ps at SS, SRAM clock pins 37.4 ps (the SRAM views give no internal latency, so zero is counted) | release-1.3, 573c34c | met |
-| Insertion delay | 350 ps core, 420 ps control | 419.9 ps core (mean 385.7), 407.8 ps control at SS; the latency tree gives 335.6 ps core, 320.9 ps control and 72.6 ps skew on the final database of run release-1.6c, which failed sign-off on slack alone (-2.3 ps setup, -1.9 ps hold), and is not released | release-1.3, 573c34c; release-1.6c, 5918d5f | core missed in release 1.3; control met |
-| Idle power | at most 15% of full load | 14.19% (11.446 of 80.656 mW, TT, extracted) | release-1.3, 573c34c | met |
-| Static IR drop | at most 3% per rail | 1.95% VDD, 2.15% VSS | release-1.3, 573c34c | met |
-| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.298, 0.290 and 0.306 ns); every port buffered | release-1.3, 573c34c | met |
-| Port register skew | at most 50 ps (sign-off clocks) | 25.9 ps `core_clk`, 18.7 ps `ctl_clk` at SS | release-1.3, 573c34c | met |
-| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,103 pins over, worst 41.1 ps | release-1.3, 573c34c | met |
-| Full-load power | (reported) | 170.1 mW at TT (sign-off power, workload run) | release-1.3, 573c34c | reported |
+| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.6, eb58955 | met |
+| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.6, eb58955 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | +7.7 ps (`u_ingress.hdr_valid_s1` to `u_stats.headers_in[31]`), +21.0 ps to an output (`hdr_out_data[377]`), +24.7 ps from an input (`hdr_in_data[2]`) | release-1.6, eb58955 | met |
+| Hold, 10 ps, both modes | slack not negative | +12.0 ps at FF, +22.4 ps at TT, +28.3 ps at SS in `func`; +12.0, +22.4 and +28.7 ps in `shift` | release-1.6, eb58955 | met |
+| Cells | about 48,000 (estimate) | 84,416 synthesized, 94,661 logic cells in the final database (design figures) | release-1.6, eb58955 | over the estimate, see below |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.6, eb58955 | met |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0 (one attempt) and fix route 0 (second attempt, after DRT-1231), sign-off routing, drc and lvs pass | release-1.6, eb58955 | met |
+| SLVT share | at most 32% of cells | 3.52% by count (3,331 cells), 3.51% by area | release-1.6, eb58955 | met |
+| Hold buffers | under 10% of cell area | 3.97% (544.8 um2), 7,473 cells | release-1.6, eb58955 | met |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,747 um on M7), M8 and M9 straps | release-1.6, eb58955 | met |
+| Core skew | 80 ps with macro latency | 72.3 ps at SS, SRAM clock pins 36.3 ps (the SRAM views give no internal latency, so zero is counted); sign-off's clock skew 65.3 ps | release-1.6, eb58955 | met |
+| Insertion delay | 350 ps core, 420 ps control | 335.4 ps core at the latest sink, 320.8 ps control at SS (`make clock-report`); release 1.3 had 419.9 ps core | release-1.6, eb58955 | met |
+| Idle power | at most 15% of full load | 13.57% (10.680 of 78.723 mW, TT, extracted) | release-1.6, eb58955 | met |
+| Static IR drop | at most 3% per rail | 1.88% VDD, 1.86% VSS | release-1.6, eb58955 | met |
+| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.306, 0.290 and 0.295 ns); every port buffered | release-1.6, eb58955 | met |
+| Port register skew | at most 50 ps (sign-off clocks) | 30.2 ps `core_clk`, 23.8 ps `ctl_clk` at SS | release-1.6, eb58955 | met |
+| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,103 pins over, worst 34.8 ps | release-1.6, eb58955 | met |
+| Full-load power | (reported) | 168.2 mW at TT (sign-off power, workload run) | release-1.6, eb58955 | reported |
 
 Release 1.0 (commit 42fdc27, runs/release-1.0.rst) missed skew by 138 ps,
 because one tap net of its H-tree crossed a trie macro and was routed round
@@ -229,49 +235,52 @@ Changes after the freeze, each with its reason:
 
 ## Signed off, closed and open
 
-Signed off: release 1.3 (commit 573c34c), run release-1.3, `SIGNOFF PASS`
-from one `make signoff` from a clean checkout. The targets table above
-gives its figures.
+Signed off: release 1.6 (commit eb58955), run release-1.6, `SIGNOFF PASS`
+from one `make signoff` from a clean checkout, with every own check passing.
+The targets table above gives its figures. Release 1.3 (573c34c) was the
+release before it.
 
 Closed: the specification and interface (doc/), the review table, the full
 RTL with all 23 macros at size, the self-checking testbench and reference
 model with 100% line and branch coverage, the constraints for `func` and
 `shift`, and the flow from synthesis through the floorplan, pins, power grid,
 scan stitching by placement into sixteen chains with a buffer at every scan
-input, the designed `core_clk` tree (flow/clock_tree.tcl), global and
-detailed routing without overflow or violations, the ECO on the routed
-database and the fix round on its extraction, fill, GDS and the hand-off
-views, all rebuilt by `make signoff`. In release-1.3 all 28 sign-off checks
-that apply pass, among them slack (setup and hold in both modes at SS, TT
-and FF), gatesim, equiv, rtl, structure, crossings, placement, macros,
-grid, routing, power, ir, drc, lvs, corners, parasitics, electrical (slew)
-and clocks (clock slew 41.1 ps at worst, port registers within 25.9 ps).
-The scan shift simulation through all sixteen chains, the hold buffer and
-SLVT figures, the views with their read-backs, the clock skew (63.9 ps),
-idle power (14.19%) and the four-state reset check in both orders pass in
-the same run.
+input, the `core_clk` tree built for latency
+(flow/clock_tree_latency.tcl), global and detailed routing without overflow
+or violations, the ECO on the routed database and the fix round on its
+extraction, fill, GDS and the hand-off views, all rebuilt by `make
+signoff`. In release-1.6 all 28 sign-off checks that apply pass, among them
+slack (setup and hold in both modes at SS, TT and FF), gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, electrical (slew) and clocks (clock slew 34.8 ps at
+worst, port registers within 30.2 ps). The scan shift simulation through all sixteen chains, the
+hold buffer and SLVT figures, the views with their read-backs, the clock
+report (insertion, skew and SRAM skew), idle power (13.57%) and the
+four-state reset check in both orders pass in the same run.
 
-Open, with their figures in signoff/pending and runs/release-1.3.rst:
+Open (signoff/pending is empty; runs/release-1.6.rst has the figures):
 
-- Core insertion delay, 419.9 ps against 350 ps in release 1.3, whose ten
-  stages from the south-edge pin to a flip-flop cost 20 to 60 ps each at SS.
-  Control insertion (407.8 ps) meets 420 ps. It is the project's own figure
-  (`make clock-report`), so `make signoff` ends with an error from that
-  report alone. The tree built for latency, the fifth attempt, meets it at
-  330.5 ps with 67.9 ps of skew on the final database of run release-1.6a,
-  which failed sign-off on faults fixed since, and run release-1.6b lost it
-  (355.3 ps) when the ECO route rerouted the wide clock nets. Since 5918d5f
-  the ECO and fix routes keep the tree's wires, and run release-1.6c, a
-  clean run, meets it at 335.6 ps with 72.6 ps of skew but fails sign-off
-  on one setup endpoint (-2.3 ps) and one hold endpoint (-1.9 ps), both from
-  the fix round (section Clock tree for latency). Closing those two in the
-  fix round without the one breaking the other (run release-1.6d) and a
-  clean release run are next.
-- Both routes after the flow's own stop once on DRT-1231 in release-1.3:
-  the ECO route at `u_table_port.read_word[99]/D`, the fix route at
-  `u_rewrite.template_staged[281]/SE`. scripts/eco.sh lists the nets within
-  3 um of the pin and routes again, which costs one more route (37 minutes
-  for the ECO, 18 for the fix round).
+- The fix route stopped once on DRT-1231 in release-1.6, at
+  `u_result_store.inner_len[45][10]/SE` (as in release-1.6d and trial
+  guard-1); scripts/eco.sh lists the nets within 3 um of the pin and routes
+  again, which made the fix route 36 minutes in two attempts. The ECO route
+  took one attempt.
+- The fix round's hold steps read the nets that the fix step left without
+  wires by their pins alone. In release-1.6 they saw 170 endpoints under
+  their 15 ps margin at FF and added 160 hold buffers, and left
+  `u_egress.header_branch[1]` at -14.0 ps in the session because its whole
+  path is under the setup guard; sign-off reads that endpoint at +51.3 ps.
+  Keeping the extraction of nets whose pins did not change would make those
+  steps exact; it is not done.
+- The counter path `u_ingress.hdr_valid_s1` to `u_stats.headers_in[31]`
+  (a 32-bit increment, all SLVT) is the worst setup path at 7.7 ps; its
+  cells were upsized in the fix step, and nothing else on it is left to
+  swap.
+- The extraction gives the tree's wide wires the resistance of default-width
+  ones (the platform's RC rules); the clock figures count them so, and their
+  capacitance at the default width too.
+- `CLOCK_TREE=htree` (release 1.3's tree) has not been run with main's ECO
+  and fix round.
 - With the flow's extraction and the SDC's output load, `scan_out[3]`,
   `scan_out[1]` and `scan_out[0]` read 0.414, 0.378 and 0.320 ns of slew at
   SS on release-1.3's database, as on fix-2's (a probe with OpenSTA,
@@ -334,14 +343,14 @@ even when an earlier one fails, and the target fails if any of them did.
 The final database is the fix round's on the ECO's database (`VARIANT=fix`,
 the default; `VARIANT=eco` takes the ECO's database before the fix round,
 `VARIANT=base` the flow's own). The sign-off run is recorded (`--record`,
-runs/signoff.csv). On 12 threads from a clean checkout of release 1.3 the
-target took 242 minutes (run release-1.3): synthesis to placement 14, the clock tree
-with its repair 4, global routing 9, detailed routing 34 with a peak of
-19.9 GB, fill, final report and GDS 7, the ECO 83 (its route in two
-attempts), the fix round 38 (its route in two attempts), the sign-off run
-23 and the own checks with the views 29. The clock report reads the final report's extraction (CLOCK_SPEF). With the latency tree, the default since 9f02f51, run release-1.6a took
-about 3 h 12 min on 14 threads from its start to the end of its sign-off
-run, its ECO route in three attempts. Other
+runs/signoff.csv). On 14 threads from a clean checkout of release 1.6 the
+target took 203 minutes (`real 202m38.774s`) (run release-1.6): synthesis to placement 15 minutes,
+the clock tree with its repair 6, global routing 9, detailed routing 37 with
+a peak of 19.6 GB, fill, final report and GDS 7, the ECO 43 (its route in one
+attempt), the fix round 47 (its route in two attempts), the sign-off run 19
+and the own checks with the views 22. The clock report reads the final
+report's extraction (CLOCK_SPEF). Release 1.3's run on 12 threads took 242
+minutes. Other
 targets: `make place-timing`, `make place-report`, `make picture`, `make
 cts`, `make grt`, and `make tree-trial TREE_TCL=...`, which builds a clock
 tree script on the placed database and reads its sinks and setup at global
@@ -379,25 +388,30 @@ four attempts.
 
 is the fix round on the ECO's final database, with the extraction of the
 ECO's final report, in which every net has its wires (variant `fix`, steps
-`fix` and `fix_route` of flow/eco.tcl). The ECO's own repair steps see the
-nets that an earlier step changed without parasitics, which left release-1.1
-with a setup miss that the setup step read as +19.3 ps and with slew misses
-on nets that the ECO route took round. The `fix` step, at SS with the
-functional constraints, first swaps every RVT and LVT cell on a register
-path under 20 ps of setup slack to its SLVT twin in place (same outline and
-pins, so the nets keep their wires and extraction; input paths and hold
-buffers are left alone), then splits each clock leaf whose farthest register
-clock pin reads over 55 ps of slew (a copy of the leaf buffer takes the far
-group of its flip-flops, so no stage is added), then runs `repair_design`
-and `repair_timing -setup`; `fix_route` routes the changed nets and their
-neighbours, and the flow's final report and GDS steps follow. Two faults of
-this round are open (runs release-1.6c and release-1.6d): `repair_timing`
-credits a pin swap or a new buffer with the wire delay of the nets it leaves
-without wires (+13.0 ps in the session, -2.3 ps at sign-off on the counter
-path to `u_stats.headers_in[31]`), and nothing repairs the hold that its
-slew repeaters take off an input path (-1.9 ps at FF on `scan_in[10]`).
-Hold steps after the fix step, tried in release-1.6d, time FF alone and put
-a hold buffer on the counter path (-51.5 ps of setup at SS).
+`fix`, `hold_func`, `hold_shift` and `fix_route` of flow/eco.tcl). The ECO's
+own repair steps see the nets that an earlier step changed without
+parasitics, which left release-1.1 with a setup miss that the setup step
+read as +19.3 ps and with slew misses on nets that the ECO route took round.
+The `fix` step, at SS with the functional constraints, first swaps every
+RVT and LVT cell on a register path under 20 ps of setup slack to its SLVT
+twin in place (same outline and pins, so the nets keep their wires and
+extraction; input paths and hold buffers are left alone), then splits each
+clock leaf whose farthest register clock pin reads over 55 ps of slew (a
+copy of the leaf buffer takes the far group of its flip-flops, so no stage
+is added), then runs `repair_design` and `repair_timing -setup` by sizing
+alone: a pin swap, a new buffer, a clone or a removed buffer leaves nets
+without wires, which the session reads by their pins alone and credits with
+the wire's delay (release-1.6c: +13.0 ps in the session, -2.3 ps at
+sign-off). It then lists every net whose driver has under 100 ps of setup
+slack at SS (`ULCL_ECO_SETUP_GUARD`, the guard). `hold_func` and
+`hold_shift` repair hold at FF as in the ECO, with the guarded nets marked
+`dont_touch`: the fix step's slew repeaters can speed an input path
+(release-1.6c: -1.9 ps at FF on `scan_in[10]`), and hold repair, which times
+FF alone, would otherwise buffer the first net of a failing path, which can
+be a setup-critical one (release-1.6d: a 69 ps hold buffer on the counter
+path, -51.5 ps at SS). `fix_route` routes the changed nets and their
+neighbours, and the flow's final report and GDS steps follow. In release-1.6
+the fix step read the counter path at +7.4 ps and sign-off at +7.7 ps.
 
     make views
     make check-views
@@ -420,7 +434,7 @@ multicycle of 2 and a hold multicycle of 1), because the timer writes model
 arcs only against clocks defined on input ports. This is a limit of the
 tool's model writer. The models therefore give the AXI4-Lite setup, hold and
 clock-to-output arcs against `core_clk`, and `ctl_clk_out` as an output with
-an arc from `core_clk` (396 ps to its rising edge at SS and 5.76 fF). At the
+an arc from `core_clk` (270 ps to its rising edge at SS and 5.76 fF in run release-1.6). At the
 top level you must define `ctl_clk_out` as a generated clock at the block
 pin, divided by 2 from `core_clk` with edges 1, 2 and 5, and time the
 AXI4-Lite paths over two `core_clk` cycles, as the integration notes show

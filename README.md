@@ -324,8 +324,9 @@ run --early` on the placed database. These steps run side by side under
 step's output is printed whole when it ends. The flow's own stages stay in
 sequence.
 
-At 1208933 `.ci/run` passed in 893 s (15 minutes) in a clean clone with an
-empty HOME on an otherwise idle machine, and at ffa6b82 in 926 s beside the
+At 143e176 (release 1.6's records) `.ci/run` passed in 803 s in a clean
+clone with an empty HOME on an otherwise idle machine. At 1208933 it passed
+in 893 s (15 minutes) in the same way, and at ffa6b82 in 926 s beside the
 own checks of run release-1.4 and a routing trial on 8 threads. Run one step after another, as up to 6b05fb4, it took 1,271 to
 1,395 s on an otherwise idle machine (ed92ec2, 7f2426b, 6b05fb4).
 

@@ -78,7 +78,7 @@ export MAX_ROUTING_LAYER       = M7
 # Clock nets that drive no register (trunk, H-tree, taps, gates, middles)
 export MIN_CLK_ROUTING_LAYER   = M6
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_hooks.tcl
-# Overflow left after 40 passes goes on to detailed routing, which has the real
+# Overflow left after 30 passes goes on to detailed routing, which has the real
 # tracks, rather than stopping the flow (run route-1). The count is recorded.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Repair on global-route parasitics took about 70 ms a net, two hours for the

@@ -232,7 +232,9 @@ puts "ULCL ECO $step: [llength $drop] nets without wires left out of the extract
 # held low OpenSTA drops the scan input's hold check, which sign-off times
 # in func (trial eco-2 left the scan hop into u_extract.key_s4[38] at
 # -80.0 ps); setup reads the sign-off's func SDC, so that the scan enable's
-# paths into the clock gates' SE pins are not repaired; shift holds scan_en high.
+# paths into the clock gates' SE pins are not repaired. The shift constraints
+# leave scan_en free too, at 10 ns, so hold_shift repairs the scan enable's
+# paths as sign-off times them in shift.
 set ::clock_tree_built 1
 if {$step eq "hold_shift"} {
   set mode shift

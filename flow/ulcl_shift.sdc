@@ -4,11 +4,11 @@
 # core_clk
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# Hold scan_en high, which opens every clock gate, the divider's too
-set_case_analysis 1 [get_ports scan_en]
-
 # ctl_clk_out
-# With the divider's gate open, the forwarded clock is core_clk itself.
+# In the shift scan_en opens every clock gate, the divider's too, so the
+# forwarded clock is core_clk itself. scan_en has no case analysis here, so
+# that its paths into the scan flops and the clock gates are timed against
+# its 400 ps budget, and the gates pass the clock whatever their enables.
 create_generated_clock -name ctl_clk_out -source [get_ports core_clk] -divide_by 1 [get_ports ctl_clk_out]
 
 # Uncertainty and tree state

@@ -70,6 +70,7 @@ module extract
   logic [LAST_UDP:FIRST_UDP] udp_at;
   logic [LAST_UDP:FIRST_UDP] tunnel_ok_at;
   logic [LAST_UDP:FIRST_UDP] option_at;
+  logic [LAST_UDP:FIRST_UDP] extension_at;
 
   always_comb begin
     for (int u = FIRST_UDP; u <= LAST_UDP; u++) begin
@@ -78,19 +79,25 @@ module extract
                         & hdr_window_s1[8*(4*u+8)+4 +: 4] == 4'b0011
                         & hdr_window_s1[8*(4*u+9) +: 8] == 8'hFF;
       option_at[u] = |hdr_window_s1[8*(4*u+8) +: 3];
+      extension_at[u] = hdr_window_s1[8*(4*u+8)+2];
     end
   end
 
   logic outer_ok;
   logic has_option;
+  logic has_extension;
 
   assign outer_ok = outer_protocol_ok & |(udp_at & tunnel_ok_at);
   assign has_option = |(udp_at & option_at);
+  assign has_extension = |(udp_at & extension_at);
 
   // Place the end of the GTP-U header
   // Without optional fields the inner header follows the 8-byte GTP-U header
-  // at word UDP + 4. With them the extension chain starts at word UDP + 5.
+  // at word UDP + 4, and with any of E, S and PN the 12-byte one at word
+  // UDP + 5. Byte 11 is a next extension type only when E is set, and the
+  // extension chain then starts at word UDP + 5.
   position_t     no_option_position;
+  position_t     fixed_position;
   chain_vector_t chain_start;
 
   always_comb begin
@@ -101,6 +108,8 @@ module extract
       chain_start[u + 5] = udp_at[u];
     end
   end
+
+  assign fixed_position = has_option ? {no_option_position[LAST_INNER-1:FIRST_INNER], 1'b0} : no_option_position;
 
   // Build the extension header step matrix
   // Row p is the position after the element that starts at word p. The next
@@ -140,8 +149,8 @@ module extract
   // Register the parse state at E2
   logic          valid_s2;
   logic          outer_ok_s2;
-  logic          has_option_s2;
-  position_t     no_option_position_s2;
+  logic          has_extension_s2;
+  position_t     fixed_position_s2;
   chain_vector_t chain_s2;
   logic          chain_error_s2;
   chain_matrix_t step_s2;
@@ -157,8 +166,8 @@ module extract
 
   always_ff @(posedge clk) begin
     outer_ok_s2 <= outer_ok;
-    has_option_s2 <= has_option;
-    no_option_position_s2 <= no_option_position;
+    has_extension_s2 <= has_extension;
+    fixed_position_s2 <= fixed_position;
     chain_s2 <= chain_second;
     chain_error_s2 <= chain_error_early;
     step_s2 <= step;
@@ -194,12 +203,12 @@ module extract
   // Choose the inner header position
   position_t inner_position;
 
-  assign inner_position = has_option_s2 ? {chain_fourth, 1'b0} : no_option_position_s2;
+  assign inner_position = has_extension_s2 ? {chain_fourth, 1'b0} : fixed_position_s2;
 
   // Register the inner position at E3
   logic      valid_s3;
   logic      outer_ok_s3;
-  logic      has_option_s3;
+  logic      has_extension_s3;
   position_t inner_position_s3;
 
   always_ff @(posedge clk) begin
@@ -211,8 +220,8 @@ module extract
   end
 
   always_ff @(posedge clk) begin
-    outer_ok_s3 <= outer_ok_s2 & ~(has_option_s2 & chain_error);
-    has_option_s3 <= has_option_s2;
+    outer_ok_s3 <= outer_ok_s2 & ~(has_extension_s2 & chain_error);
+    has_extension_s3 <= has_extension_s2;
     inner_position_s3 <= inner_position;
   end
 
@@ -241,7 +250,7 @@ module extract
 
   assign inner_v4 = |(inner_position_s3 & inner_v4_at);
   assign inner_v6 = |(inner_position_s3 & inner_v6_at);
-  assign fifth_extension = has_option_s3 & |(inner_position_s3[LAST_INNER:FIRST_CHAIN] & fifth_at);
+  assign fifth_extension = has_extension_s3 & |(inner_position_s3[LAST_INNER:FIRST_CHAIN] & fifth_at);
   assign parse_ok = outer_ok_s3 & ~fifth_extension & (inner_v4 | inner_v6);
 
   // Select the inner header fields

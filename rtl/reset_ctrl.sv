@@ -55,10 +55,12 @@ module reset_ctrl (
   end
 
   // Wait for a copied table commit before the slot phase and table port reset.
-  // The stretch count also ends the wait, late enough for any commit, because
-  // the table port's state is unknown at power-up.
+  // The wait starts only once rst has been high for an edge, because the table
+  // port may still copy a command in the first cycle of the control reset. The
+  // stretch count also ends the wait, late enough for any commit, because the
+  // table port's state is unknown at power-up.
   always_ff @(posedge clk_free) begin
-    phase_rst <= rst_next & (phase_rst | ~commit_active | (~core_rst_seen & (stretch <= 3'd3)));
+    phase_rst <= rst_next & rst & (phase_rst | ~commit_active | (~core_rst_seen & (stretch <= 3'd3)));
   end
 
   // Keep the control reset until two ctl_clk edges have seen it

@@ -68,8 +68,17 @@ module table_port (
   logic         any_request;
   logic         read_cancel;
 
-  // Take a command that no reset and no running commit holds back
-  assign copy = cmd_req & ~cmd_ack & ~active & ~ctl_rst;
+  // Take a command that no running commit holds back
+  // A request raised on the edge that starts the control reset is still
+  // taken, in the first cycle of the reset only. Its acknowledge is cleared
+  // by the reset, and the request itself is cleared before the reset ends.
+  logic ctl_rst_held;
+
+  always_ff @(posedge clk_free) begin
+    ctl_rst_held <= ctl_rst;
+  end
+
+  assign copy = cmd_req & ~cmd_ack & ~active & ~(ctl_rst & ctl_rst_held);
 
   // Build the trie entry with its parity
   assign trie_entry = {^staged_word[37:0] ^ parity_inject[0], staged_word[37:0]};
@@ -254,7 +263,7 @@ module table_port (
       active <= copy | first_pending | tp_ctx_req | (any_request & ~tp_we) | capture_prefix;
   end
 
-  assign commit_active = active;
+  assign commit_active = active | copy;
   assign busy          = cmd_ack | active;
 
 endmodule

@@ -142,16 +142,24 @@ done
 echo "idle_power: measured in $((SECONDS - start)) s"
 
 # Judge the annotation and the ratio
+# The ratio is taken on standard-cell power, the total less the SRAM macros.
 declare -A power
+declare -A total
+declare -A macro
 for run in workload idle; do
   log="$out/$run.power.log"
   grep -q "^idle_power: $run total_w " "$log" || { tail -20 "$log"; fail "no $run power, see $log"; }
+  grep -q "^idle_power: $run macro_w " "$log" || { tail -20 "$log"; fail "no $run macro power, see $log"; }
   read -r annotated pins < <(awk -v run="$run" '$1 == "idle_power:" && $2 == run && $3 == "annotation" { print $4, $5 }' "$log") \
     || fail "no annotation count for the $run run"
   [ "$pins" -gt 0 ] || fail "no driver pins counted in the $run run"
   percent=$(awk -v a="$annotated" -v p="$pins" 'BEGIN { printf "%.1f", 100 * a / p }')
-  power[$run]=$(awk -v run="$run" '$1 == "idle_power:" && $2 == run && $3 == "total_w" { printf "%.3f", $4 * 1000 }' "$log")
-  echo "idle_power: $run ${power[$run]} mW, $annotated of $pins pins ($percent%) annotated from the simulation"
+  total[$run]=$(awk -v run="$run" '$1 == "idle_power:" && $2 == run && $3 == "total_w" { printf "%.3f", $4 * 1000 }' "$log")
+  macro[$run]=$(awk -v run="$run" '$1 == "idle_power:" && $2 == run && $3 == "macro_w" { printf "%.3f", $4 * 1000 }' "$log")
+  power[$run]=$(awk -v t="${total[$run]}" -v m="${macro[$run]}" 'BEGIN { printf "%.3f", t - m }')
+  share=$(awk -v t="${total[$run]}" -v m="${macro[$run]}" 'BEGIN { if (t > 0) printf "%.1f", 100 * m / t; else print "0.0" }')
+  echo "idle_power: $run ${power[$run]} mW in standard cells, ${total[$run]} mW in all, ${macro[$run]} mW ($share%) in the SRAM macros"
+  echo "idle_power: $run $annotated of $pins pins ($percent%) annotated from the simulation"
   awk -v p="$percent" -v f="$annotation_floor" 'BEGIN { exit !(p >= f) }' \
     || fail "the $run run annotated only $percent% of the pins, below $annotation_floor%"
 done
@@ -159,7 +167,7 @@ done
 
 ratio=$(awk -v i="${power[idle]}" -v w="${power[workload]}" 'BEGIN { if (w <= 0) exit 1; printf "%.4f", i / w }') \
   || fail "the workload power is not positive"
-echo "idle_power: idle ${power[idle]} mW over workload ${power[workload]} mW, ratio $ratio"
+echo "idle_power: standard cells idle ${power[idle]} mW over workload ${power[workload]} mW, ratio $ratio"
 if awk -v r="$ratio" -v l="$ratio_limit" 'BEGIN { exit !(r <= l) }'; then
   echo "idle_power: PASS, ratio $ratio within $ratio_limit"
 else

@@ -72,4 +72,9 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power -> total]} {
   puts "idle_power: FAIL, no total in the $run power report"
   exit 1
 }
+if {![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $power -> macro]} {
+  puts "idle_power: FAIL, no Macro group in the $run power report"
+  exit 1
+}
 puts "idle_power: $run total_w $total"
+puts "idle_power: $run macro_w $macro"

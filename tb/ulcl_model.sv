@@ -142,14 +142,9 @@ package ulcl_model;
       return result;
     if (window_byte(window, gtp + 1) != 8'hFF)
       return result;
-    if (flags[2:0] != 0) begin
-      offset = gtp + 12;
-      next_type = window_byte(window, gtp + 11);
-    end
-    else begin
-      offset = gtp + 8;
-      next_type = 0;
-    end
+    // Byte 11 is a next extension type only with E set
+    offset = (flags[2:0] != 0) ? gtp + 12 : gtp + 8;
+    next_type = flags[2] ? window_byte(window, gtp + 11) : 0;
 
     // Walk the extension chain
     while (next_type != 0) begin

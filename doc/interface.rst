@@ -87,7 +87,8 @@ Beat 0 carries window bytes 0 to 63 and beat 1 bytes 64 to 127, byte 64+i at
 ``hdr_in_data[8i+7:8i]``. The window starts at the first byte of the outer IP
 header. Bytes beyond the end of a short packet are carried through as they are.
 A transfer takes place on an edge at which ``hdr_in_valid`` and
-``hdr_in_ready`` are both high.
+``hdr_in_ready`` are both high. ``hdr_in_valid`` may fall, and the beat may
+change, before it is taken.
 
 The block counts its edges in slots of two. ``hdr_in_ready`` is high in a
 cycle that ends on an even edge when no beat 0 is held and the hold buffer has
@@ -113,9 +114,10 @@ Framing rules:
 A header frees its hold buffer entry when it is issued to the output. With
 ``hdr_out_ready`` held low, 64 headers wait in the hold buffer and three more
 fit in the output queue, so the block accepts 67 headers that are not dropped
-before ``hdr_in_ready`` stays low. Headers dropped for PARSE or PARITY in the
-lookup leave without taking an output place. No header is lost to
-back-pressure.
+in the lookup before ``hdr_in_ready`` stays low. Headers dropped for PARSE or
+PARITY in the lookup leave without taking an output place. A header dropped for
+TEMPLATE, REACH or template PARITY waits for a free output place like a sent
+header, but does not keep it. No header is lost to back-pressure.
 
 
 Header processing
@@ -133,8 +135,9 @@ is dropped for PARSE:
 #. UDP, 8 bytes at the end of the IP header, with destination port 2152.
 #. GTP-U at UDP + 8, with version (byte 0 bits 7:5) 1, PT (bit 4) 1 and message
    type (byte 1) 0xFF. If any of E (bit 2), S (bit 1) or PN (bit 0) is set, the
-   GTP-U header is 12 bytes and byte 11 is the next extension header type.
-   Otherwise it is 8 bytes with no extension header.
+   GTP-U header is 12 bytes, otherwise it is 8 bytes. Byte 11 is the next
+   extension header type only when E is set. With E = 0 there is no extension
+   header and byte 11 is not read (3GPP TS 29.281, clause 5.1).
 #. Extension headers, while the next type is not 0: at offset o, the length
    byte at o counts units of 4 bytes (0 is a parse error), and the next type is
    at o + 4 x length - 1. At most 4 extension headers are walked, and a fifth is
@@ -217,7 +220,8 @@ Bits      Prefix word field
 
 The context parity is checked for every header that parses. The prefix word
 parity is checked only when the word is used, that is for a multihomed context
-with an inner IPv6 header.
+with an inner IPv6 header. The multihomed bit of the entry read decides this,
+also when the entry fails its own parity.
 
 The source branch is the local branch when the context is multihomed, the inner
 header is IPv6 and the local prefix equals the source /64. In every other case,
@@ -252,8 +256,9 @@ header that parses is 36 bytes, a valid template can grow a header by at most
 28 bytes, whatever the reach.
 
 Each check sets its bit of PARITY_STATUS when it fails, so one header can set
-several bits. The lookup checks are made only for a header that parses, and the
-template check only for a header that no earlier reason dropped.
+several bits. It sets the bit at the latest on the edge on which the header's
+drop is counted. The lookup checks are made only for a header that parses, and
+the template check only for a header that no earlier reason dropped.
 
 
 Header output
@@ -458,7 +463,9 @@ A write of TABLE_COMMAND with byte 0 enabled and bit 0 or bit 1 set starts the
 command if busy reads 0, and is ignored otherwise, still with an OKAY response.
 A read of TABLE_COMMAND whose address is taken on or after the edge that raises
 that write's ``bvalid`` returns busy = 1 until the command has finished.
-Readback data is valid when busy reads 0.
+Readback data is valid when busy reads 0. Without a reset, busy reads 0 for a
+read whose AR handshake is 6 or more edges after the edge that raises the
+command's ``bvalid``.
 
 AXI4-Lite handshakes
 --------------------
@@ -471,7 +478,9 @@ next AW and W can be taken and wait in turn. The slave takes one read address
 at a time. The register is read on the ``ctl_clk_out`` edge after the AR
 handshake, and ``rvalid`` rises on that edge. ``arready`` stays low until the R
 handshake. ``bvalid`` and ``rvalid`` stay high, and ``rdata`` stays unchanged,
-until the matching ready.
+until the matching ready. ``awready`` and ``wready`` rise again on the edge at
+which the held write takes effect, and ``arready`` on the edge of the R
+handshake.
 
 
 Concurrent requests
@@ -511,7 +520,8 @@ that branch                          A header issued before that edge uses the o
                                      however long it waited.
 Readback and lookup of the same      Each sees the table as of its own edge, and the readback
 entry                                never changes the data that the lookup registers.
-Counter read while it counts         The value at the ``ctl_clk`` edge that loads ``rdata``.
+Counter read while it counts         The value held before the ``ctl_clk`` edge that loads
+                                     ``rdata``, so a change on that edge is not seen.
                                      Counters are not captured together, so two reads can
                                      come from different edges.
 Parity error and W1C clear of the    The bit stays set. The set wins.
@@ -546,14 +556,17 @@ Where                        Outcome
 ``hdr_in`` at R, R+1         Transfers take place as usual, and their headers are
                              lost to the reset.
 ``hdr_in``, R+2 to F+1       ``hdr_in_ready`` is low. It falls on R+1.
-``hdr_out`` at R+2           A beat already offered may still be transferred.
+``hdr_out`` at R+2           The beat offered in the cycle that ends on R+2, also
+                             one first offered on R+1, may still be transferred.
 ``hdr_out``, R+3 to H+8      ``hdr_out_valid`` is low. A header whose beat 0 was
                              transferred gets no beat 1.
 Headers in flight            Discarded, not counted.
 Counters, PARITY_STATUS      Cleared.
-Table command                A command taken at or before R+1 completes (its last
-                             write at most 4 edges after it was taken) before the
-                             table port takes the reset. A later one is dropped.
+Table command                A command whose TABLE_COMMAND write takes effect (the
+                             edge that raises its ``bvalid``) at or before R+1
+                             completes (its last write at most 4 edges after that
+                             edge) before the table port takes the reset. A later
+                             one is dropped.
 ``ctl_clk_out``              If it was running, exactly one rising edge at R+1 or
                              R+2. No rising edge from R+3 to F. It restarts with
                              rising edges at F+1, F+3, F+5 and so on.
@@ -606,8 +619,12 @@ Control registers            Reset at every ``ctl_clk_out`` edge from the second
                              it low at every ``ctl_clk_out`` edge after Q up to
                              K3, so at least on K1, K2 and K3.
 ``ctl_irq``                  Low from the edge after IRQ_ENABLE is cleared.
-Table command                A command taken at or before C+1 completes. A later
-                             one is dropped. busy reads 0 after the reset.
+Table command                A command whose TABLE_COMMAND write takes effect (the
+                             edge that raises its ``bvalid``) at or before C+1
+                             completes. A later one is dropped. busy reads 0 after
+                             the reset.
+PARITY_STATUS clear          A clear that takes effect before the control registers
+                             take the reset still acts.
 Readback in flight           Lost. TABLE_RDATA reads 0.
 ``hdr_in``, ``hdr_out``      Unaffected. Headers keep flowing at full rate.
 First cycle after the reset  The first AXI4-Lite handshake can complete at K4,

@@ -1,6 +1,7 @@
 // Table port
 module table_port (
   input  logic         clk_free,
+  input  logic         scan_en,
   input  logic         phase_rst,
   input  logic         ctl_rst,
   input  logic         edge_even,
@@ -160,12 +161,26 @@ module table_port (
   // Load the word for a commit, and reuse it for readback data, which a reset
   // can then hide without touching a write commit still in flight
   logic attr_pending;
+  logic word_load;
+  logic word_clk;
 
   always_ff @(posedge clk_free) begin
     attr_pending <= copy;
   end
 
-  always_ff @(posedge clk_free) begin
+  // Clock the word only on the edges that load it
+  // Its 546 flip-flops are otherwise a quarter of the ungated ones, and idle
+  // power is judged with the clocks running.
+  assign word_load = copy | attr_pending | capture_trie | capture_ctx | capture_prefix_late | capture_template;
+
+  clock_gate u_word_gate (
+    .clk         (clk_free),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (copy) begin
       tp_wdata         <= commit_word;
       tp_template_attr <= commit_attr;

@@ -510,6 +510,7 @@ module ulcl (
   // Table port
   table_port u_table_port (
     .clk_free            (clk_free),
+    .scan_en             (scan_en),
     .phase_rst           (phase_rst),
     .ctl_rst             (ctl_rst),
     .edge_even           (edge_even),

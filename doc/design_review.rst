@@ -57,8 +57,9 @@ closed, no test or run shows it yet.
        the root.
      - high
      - Slot phase, admission, ``hdr_in_ready``, beat registers and the table
-       port are ungated. Root gates are enabled from registered state. A
-       macro gate has no gate above it.
+       port's control are ungated. Root gates, the table port's word gate
+       among them, are enabled from registered state. A macro gate has no
+       gate above it.
      - ``reset_order`` (table load before the first header, then a header
        after 400 idle cycles). The timing of the gate enables at SS is part
        of the sign-off setup check, which is still open in run clean-2.

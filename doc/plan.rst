@@ -266,7 +266,7 @@ Clocks, resets and test
 Clock gates
 -----------
 
-``core_clk`` enters in the south pin window. The RTL has 31 clock gates,
+``core_clk`` enters in the south pin window. The RTL has 32 clock gates,
 each on ``core_clk`` at the root of its branch, and every one takes
 ``scan_en`` on its test enable.
 
@@ -281,6 +281,8 @@ Gate                              Count  Clocks                              Ena
 ``u_hold_stage_gate``             1      ``hold_wdata`` (1,024) and          ``hdr_valid_s1``                no
                                          ``hold_waddr`` (6) in ``ingress``
 ``u_egress.u_attr_gate``          1      template attribute copy             template write                  yes
+``u_table_port.u_word_gate``      1      command word ``tp_wdata`` (512)     command copy, attribute sums,   no
+                                         and ``tp_template_attr`` (34)       readback captures
 ``u_clock_div.u_gate``            1      ``ctl_clk`` registers               divider toggle                  no
 ``u_clock_div.u_out_gate``        1      ``ctl_clk_out``                     divider toggle                  no
 ``u_gate`` of each SRAM wrapper   23     one SRAM each                       lookup or table port access     no
@@ -303,10 +305,17 @@ specification's limit of 15%. Of the idle figure, 4.39 mW went to flip-flop
 clock pins and 3.65 mW to the leaf buffers of the ungated branches, and the
 staging register was a third of the ungated flip-flops.
 
+The table port's word gate clocks the command word, which a command copy
+loads, the cycle after it completes with the template sums, and each readback
+capture refills. It takes 546 more flip-flops off the ungated clock, a quarter
+of those left, because idle power is judged on standard cells alone, and the
+ungated flip-flops' clock pins and leaf buffers are most of it. The word has no
+reset, so the gate is not forced.
+
 The slot phase, admission, ``hdr_in_ready``, the beat registers, the table
-port, the counters and the reset logic stay on the ungated clock, because an
-enable taken from ``hdr_in_valid`` arrives 400 ps into the cycle and cannot
-reach a gate in time.
+port's control, the counters and the reset logic stay on the ungated clock,
+because an enable taken from ``hdr_in_valid`` arrives 400 ps into the cycle
+and cannot reach a gate in time.
 
 No path from the root to a sink passes more than one clock gate, because each
 gate costs about 60 ps at SS of the 350 ps insertion budget.
@@ -736,7 +745,7 @@ its flip-flops, centroid and region.
 Below the node the tree is built per region:
 
 * Each group gate (a pipeline gate, the hold stage gate, the template copy
-  gate or the divider gate) is cloned once for each region that holds some of
+  gate, the table port's word gate or the divider gate) is cloned once for each region that holds some of
   its flip-flops, again for every 256 of them, and again where a region's
   flip-flops lie on both sides of a macro, so that no gate net crosses one.
   Each clone sits at the centroid of its flip-flops and drives its leaves

@@ -232,25 +232,24 @@ package ulcl_stimulus;
         wait_not_busy();
     endfunction
 
-    function void write_trie(int level, int index, logic [37:0] body, bit poll = 1);
+    // Stage an entry and select it, without a command
+    function void stage_trie(int level, int index, logic [37:0] body);
       set_select(KIND_TRIE, level, index);
       stage_word(0, body[31:0]);
       stage_word(1, {26'h0, body[37:32]});
-      commit_selected(poll);
     endfunction
 
-    function void write_context(int index, logic [5:0] local_branch, logic [5:0] central_branch, bit multihomed,
-                                          logic [63:0] local_prefix, logic [63:0] central_prefix, bit poll = 1);
+    function void stage_context(int index, logic [5:0] local_branch, logic [5:0] central_branch, bit multihomed,
+                                logic [63:0] local_prefix, logic [63:0] central_prefix);
       set_select(KIND_CONTEXT, 0, index);
       stage_word(0, local_prefix[31:0]);
       stage_word(1, local_prefix[63:32]);
       stage_word(2, central_prefix[31:0]);
       stage_word(3, central_prefix[63:32]);
       stage_word(4, {19'h0, multihomed, central_branch, local_branch});
-      commit_selected(poll);
     endfunction
 
-    function void write_template(int branch, logic [511:0] data, int length, bit v6, bit valid);
+    function void stage_template(int branch, logic [511:0] data, int length, bit v6, bit valid);
       logic [31:0] value;
       set_select(KIND_TEMPLATE, 0, branch);
       for (int i = 0; i < 16; i++)
@@ -258,17 +257,32 @@ package ulcl_stimulus;
       value = {22'h0, valid, v6, 1'b0, 7'(length)};
       if (planned_attr !== value)
         reg_write(REG_TEMPLATE_ATTR, value);
+    endfunction
+
+    function void write_trie(int level, int index, logic [37:0] body, bit poll = 1);
+      stage_trie(level, index, body);
+      commit_selected(poll);
+    endfunction
+
+    function void write_context(int index, logic [5:0] local_branch, logic [5:0] central_branch, bit multihomed,
+                                          logic [63:0] local_prefix, logic [63:0] central_prefix, bit poll = 1);
+      stage_context(index, local_branch, central_branch, multihomed, local_prefix, central_prefix);
+      commit_selected(poll);
+    endfunction
+
+    function void write_template(int branch, logic [511:0] data, int length, bit v6, bit valid);
+      stage_template(branch, data, length, v6, valid);
       commit_selected();
     endfunction
 
     // Readback of one entry against the model as it stands when the read is made
-    function void readback(int kind, int level, int index);
+    function void readback(int kind, int level, int index, string note = "");
       op_t op;
       set_select(kind, level, index);
       reg_write(REG_TABLE_COMMAND, 32'h2);
       wait_not_busy();
       op = new_op(OP_READBACK, REG_TABLE_RDATA);
-      op.what = $sformatf("readback of kind %0d level %0d index %0d", kind, level, index);
+      op.what = $sformatf("readback of kind %0d level %0d index %0d%s", kind, level, index, note);
       op.table_kind = kind;
       op.level = level;
       op.index = index;
@@ -1294,6 +1308,11 @@ module ulcl_tb;
   bit             slave_settled = 0;
   bit             p_settled = 0;
 
+  // Drop transfers only at the next ctl_clk_out edge that follows a reset
+  // request, as a master reset by ctl_rst_out_n would. A handshake on the edge
+  // that samples the reset then still takes place.
+  bit             master_follows_port_reset = 0;
+
   // Pre-edge samples of the slave
   bit          s_awready;
   bit          s_wready;
@@ -1367,7 +1386,8 @@ module ulcl_tb;
         @(negedge core_clk);
         if (reset_epoch != seen_epoch) begin
           seen_epoch = reset_epoch;
-          abort_master();
+          if (!master_follows_port_reset)
+            abort_master();
         end
         edge_seen = (ctl_edges != seen);
       end
@@ -1554,6 +1574,73 @@ module ulcl_tb;
         s_axi_arvalid = 0;
         s_axi_rready = 0;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Command probe: the edges of one TABLE_COMMAND write and of the reset against it
+  // ------------------------------------------------------------------
+
+  bit     probe_armed = 0;
+  bit     probe_write_done = 0;
+  longint probe_aw_edge = -1;
+  longint probe_w_edge = -1;
+  longint probe_effect_edge = -1;
+  longint probe_bvalid_edge = -1;
+  longint probe_core_low_edge = -1;
+  longint probe_ctl_low_edge = -1;
+
+  function automatic void arm_probe();
+    probe_aw_edge = -1;
+    probe_w_edge = -1;
+    probe_effect_edge = -1;
+    probe_bvalid_edge = -1;
+    probe_core_low_edge = -1;
+    probe_ctl_low_edge = -1;
+    probe_armed = 1;
+  endfunction
+
+  // The write takes effect on the first ctl_clk_out edge after both of its
+  // handshakes, since the master has taken every earlier response by then.
+  initial begin : command_probe
+    longint edges_before;
+    bit aw_next;
+    bit w_next;
+    bit bvalid_before;
+    bit core_before;
+    bit ctl_before;
+    edges_before = 0;
+    aw_next = 0;
+    w_next = 0;
+    bvalid_before = 0;
+    core_before = 0;
+    ctl_before = 0;
+    forever begin
+      // Judge the edge just passed
+      @(negedge core_clk);
+      if (probe_armed && ctl_edges != edges_before) begin
+        if (probe_aw_edge >= 0 && probe_w_edge >= 0 && probe_effect_edge < 0)
+          probe_effect_edge = cycle;
+        if (aw_next && probe_aw_edge < 0)
+          probe_aw_edge = cycle;
+        if (w_next && probe_w_edge < 0)
+          probe_w_edge = cycle;
+      end
+      edges_before = ctl_edges;
+
+      // Sample after the master has driven the next edge
+      #(3.0 * period_ns / 8.0);
+      aw_next = s_axi_awvalid && s_axi_awready && s_axi_awaddr[11:2] == REG_TABLE_COMMAND[11:2];
+      w_next = s_axi_wvalid && s_axi_wready;
+      if (probe_armed && s_axi_bvalid && !bvalid_before && probe_bvalid_edge < 0)
+        probe_bvalid_edge = cycle;
+      if (probe_armed && !core_rst_n && core_before && probe_core_low_edge < 0)
+        probe_core_low_edge = cycle + 1;
+      if (probe_armed && !ctl_rst_n && ctl_before && probe_ctl_low_edge < 0)
+        probe_ctl_low_edge = cycle + 1;
+      bvalid_before = s_axi_bvalid;
+      core_before = core_rst_n;
+      ctl_before = ctl_rst_n;
     end
   end
 
@@ -2072,6 +2159,8 @@ module ulcl_tb;
       end
     end
 
+    check_gtp_without_extension();
+
     // Every key, so that each trie level gives the longest match
     foreach (stim.keys_v4[k]) begin
       spec = stim.default_spec();
@@ -2111,6 +2200,60 @@ module ulcl_tb;
 
     stim.send_random(120, 1, 20);
     final_checks();
+  endtask
+
+  // G-PDU with S or PN set, E clear and a non-zero byte 11, which is not an extension type
+  task automatic check_gtp_without_extension();
+    logic [7:0] flag_values [3] = '{8'h32, 8'h31, 8'h33};
+    header_spec_t spec;
+    window_t window;
+    parse_t parsed;
+    longint parse_before;
+    longint out_before;
+    int gtp;
+    logic [7:0] next_type;
+    $display("[%0d] families: GTP-U with S or PN and no E, byte 11 non-zero", cycle);
+    drain();
+    parse_before = expect_counter[COUNTER_PARSE];
+    out_before = expect_counter[COUNTER_HEADERS_OUT];
+    for (int outer = 0; outer < 2; outer++) begin
+      for (int inner = 0; inner < 2; inner++) begin
+        foreach (flag_values[f]) begin
+          for (int round = 0; round < 2; round++) begin
+            spec = stim.default_spec();
+            spec.outer_v6 = outer;
+            spec.inner_v6 = inner;
+            spec.gtp_optional = 1;
+            if (inner)
+              spec.dest = stim.keys_v6[(f + round) % stim.keys_v6.size()];
+            else
+              spec.dest = stim.keys_v4[(f + round) % stim.keys_v4.size()];
+            spec.inner_len = inner ? 1400 + f : 700 + f;
+            window = stim.build_window(spec);
+
+            // Set the flags and byte 11 over the 12-byte header that the window already has
+            gtp = outer ? 48 : 28;
+            next_type = round ? 8'(8'h01 + $urandom_range(0, 254)) : 8'h85;
+            put_byte(window, gtp, flag_values[f]);
+            put_byte(window, gtp + 11, next_type);
+            parsed = parse(window);
+            if (!parsed.ok || parsed.l_old != gtp + 12)
+              fail($sformatf("model parse of flags %02h and byte 11 %02h gives ok %0d and L_old %0d, not %0d",
+                             flag_values[f], next_type, parsed.ok, parsed.l_old, gtp + 12));
+            stim.send_window(window, 11'(CONTEXT_PLAIN), stim.next_meta());
+          end
+        end
+      end
+    end
+    drain();
+
+    // Check that every one was sent and none was dropped for PARSE
+    if (expect_counter[COUNTER_HEADERS_OUT] - out_before != 24)
+      fail($sformatf("%0d of 24 headers with S or PN and no E were sent",
+                     expect_counter[COUNTER_HEADERS_OUT] - out_before));
+    stim.expect_read(REG_HEADERS_IN + 12'(4 * COUNTER_PARSE), 32'(parse_before), '1,
+                     "DROP_PARSE after headers with S or PN and no E");
+    run_ops();
   endtask
 
   task automatic test_multihome();
@@ -2498,6 +2641,10 @@ module ulcl_tb;
     final_checks();
     if (expect_ctl_episode)
       fail("ctl_rst_out_n did not pulse after the core reset following a readback");
+
+    // Table commands at a core reset
+    check_commands_at_reset(0);
+    final_checks();
   endtask
 
   task automatic test_ctl_reset();
@@ -2600,6 +2747,207 @@ module ulcl_tb;
     check_readback_cleared("control reset");
     if (expect_ctl_episode)
       fail("ctl_rst_out_n did not pulse after the control reset following a readback");
+
+    // Table commands at a control reset
+    check_commands_at_reset(1);
+    final_checks();
+  endtask
+
+  // Entries commanded at a reset, on no header's path
+  localparam int TARGET_TRIE_EVEN = 0;
+  localparam int TARGET_TRIE_ODD = 1;
+  localparam int TARGET_CONTEXT = 2;
+  localparam int TARGET_TEMPLATE = 3;
+  localparam int TARGET_TRIE_INDEX = 2045;
+  localparam int TARGET_CONTEXT_INDEX = 'h3E5;
+  localparam int TARGET_BRANCH = 62;
+
+  function automatic int target_kind(int target);
+    case (target)
+      TARGET_CONTEXT: return KIND_CONTEXT;
+      TARGET_TEMPLATE: return KIND_TEMPLATE;
+      default: return KIND_TRIE;
+    endcase
+  endfunction
+
+  function automatic int target_level(int target);
+    return (target == TARGET_TRIE_EVEN) ? 2 : (target == TARGET_TRIE_ODD) ? 5 : 0;
+  endfunction
+
+  function automatic int target_index(int target);
+    case (target)
+      TARGET_CONTEXT: return TARGET_CONTEXT_INDEX;
+      TARGET_TEMPLATE: return TARGET_BRANCH;
+      default: return TARGET_TRIE_INDEX;
+    endcase
+  endfunction
+
+  function automatic string target_name(int target);
+    case (target)
+      TARGET_TRIE_EVEN: return "trie level 2";
+      TARGET_TRIE_ODD: return "trie level 5";
+      TARGET_CONTEXT: return "context";
+      default: return "template";
+    endcase
+  endfunction
+
+  // Stage a random entry that differs from the one in the table
+  function automatic void stage_new_entry(int target);
+    logic [37:0] body;
+    logic [63:0] local_prefix;
+    logic [63:0] central_prefix;
+    logic [12:0] fields;
+    logic [511:0] data;
+    case (target)
+      TARGET_CONTEXT: begin
+        do begin
+          local_prefix = {$urandom, $urandom};
+          central_prefix = {$urandom, $urandom};
+          fields = 13'($urandom);
+        end while ({central_prefix, local_prefix} == model.prefix_word[TARGET_CONTEXT_INDEX]);
+        stim.stage_context(TARGET_CONTEXT_INDEX, fields[5:0], fields[11:6], fields[12], local_prefix, central_prefix);
+      end
+      TARGET_TEMPLATE: begin
+        do begin
+          for (int i = 0; i < 16; i++)
+            data[32*i +: 32] = $urandom;
+        end while (data == model.template_data[TARGET_BRANCH]);
+        stim.stage_template(TARGET_BRANCH, data, 28 + 4 * $urandom_range(0, 9), 1'($urandom), 1'($urandom));
+      end
+      default: begin
+        do
+          body = {6'($urandom), $urandom};
+        while (body == model.trie[target_level(target)][TARGET_TRIE_INDEX][37:0]);
+        stim.stage_trie(target_level(target), TARGET_TRIE_INDEX, body);
+      end
+    endcase
+  endfunction
+
+  function automatic string edge_name(string base, longint offset);
+    if (offset == 0)
+      return base;
+    return (offset < 0) ? $sformatf("%s%0d", base, offset) : $sformatf("%s+%0d", base, offset);
+  endfunction
+
+  // One TABLE_COMMAND write placed against a reset. Offset is the edge at which
+  // the write takes effect less R, or less C for a control reset.
+  task automatic command_at_reset(bit control, int target, bit write, int offset, int length);
+    longint sync;
+    longint start;
+    longint reset_at;
+    longint reset_edge;
+    string base;
+    string reset_name;
+    string command_name;
+    string label;
+    base = control ? "C" : "R";
+    reset_name = control ? "control" : "core";
+    command_name = write ? "write commit" : "readback";
+    label = $sformatf("%s %s at %s against a %0d-cycle %s reset", target_name(target), command_name,
+                      edge_name(base, offset), length, reset_name);
+
+    // Write the old entry, then stage the new one, which a readback must leave unwritten
+    stage_new_entry(target);
+    stim.commit_selected();
+    stage_new_entry(target);
+    run_ops();
+
+    // Offer the write just after a ctl_clk_out edge, so that both handshakes are
+    // on the next edge and the write takes effect on the one after
+    sync = ctl_edges;
+    while (ctl_edges == sync)
+      @(negedge core_clk);
+    start = cycle;
+    #(period_ns / 8.0);
+    arm_probe();
+    probe_write_done = 0;
+    fork
+      begin
+        axi_write(REG_TABLE_COMMAND, write ? 32'h1 : 32'h2);
+        probe_write_done = 1;
+      end
+    join_none
+
+    // Request the reset one falling edge ahead of the edge that samples it
+    reset_at = start + 4 - offset;
+    if (reset_at - 2 > start) begin
+      repeat (int'(reset_at - 2 - start)) @(negedge core_clk);
+      #(period_ns / 8.0);
+    end
+    if (control)
+      ctl_reset_request = 1;
+    else
+      core_reset_request = 1;
+    repeat (length) @(negedge core_clk);
+    #(period_ns / 8.0);
+    if (control)
+      ctl_reset_request = 0;
+    else
+      core_reset_request = 0;
+    while (!probe_write_done)
+      @(negedge core_clk);
+
+    wait_master_ready();
+    probe_armed = 0;
+
+    // Record a write commit that completes before the table port takes the reset
+    if (write && offset <= 1 && probe_effect_edge >= 0) begin
+      record_commit(probe_effect_edge);
+      close_commit(probe_effect_edge + 8);
+    end
+    reset_control_shadow();
+
+    // Check the placement of the write against the reset
+    reset_edge = control ? probe_ctl_low_edge : probe_core_low_edge;
+    $display("[%0d] %s: handshakes at %0d, takes effect at %0d, %s = %0d, so %s", cycle, label, probe_aw_edge,
+             probe_effect_edge, base, reset_edge, edge_name(base, probe_effect_edge - reset_edge));
+    if (probe_effect_edge < 0 || reset_edge < 0 || probe_effect_edge - reset_edge != offset)
+      fail($sformatf("%s: the write took effect at edge %0d with %s at %0d", label, probe_effect_edge, base,
+                     reset_edge));
+    if (probe_bvalid_edge >= 0 && probe_bvalid_edge != probe_effect_edge)
+      fail($sformatf("%s: bvalid rose at edge %0d, not at %0d where the write took effect", label,
+                     probe_bvalid_edge, probe_effect_edge));
+
+    // Check that the command has ended and a readback left no data
+    stim.expect_read(REG_TABLE_COMMAND, 32'h0, 32'h8000_0000, $sformatf("busy after the %s", label));
+    if (!write) begin
+      for (int i = 0; i < 16; i++)
+        stim.expect_read(REG_TABLE_RDATA + 12'(4 * i), 32'h0, '1,
+                         $sformatf("TABLE_RDATA%0d after the %s", i, label));
+      stim.expect_read(REG_TABLE_RATTR, 32'h0, '1, $sformatf("TABLE_RATTR after the %s", label));
+      stim.expect_read(REG_TABLE_RCSUM, 32'h0, '1, $sformatf("TABLE_RCSUM after the %s", label));
+    end
+
+    // Read the entry back with another entry staged, which no earlier request may write
+    stage_new_entry(target);
+    stim.readback(target_kind(target), target_level(target), target_index(target),
+                  $sformatf(" after the %s", label));
+    stim.readback(KIND_TRIE, 0, 0, $sformatf(" after the %s", label));
+    run_ops();
+    if (expect_ctl_episode)
+      fail($sformatf("ctl_rst_out_n did not pulse after the %s", label));
+  endtask
+
+  // Write commits and readbacks of every table kind from R-1 or C-1 to R+2 or C+2
+  task automatic check_commands_at_reset(bit control);
+    int offsets [4] = '{-1, 0, 1, 2};
+    string name;
+    name = control ? "ctl_reset" : "core_reset";
+    $display("[%0d] %s: table commands that take effect from one edge before to two edges after the reset", cycle,
+             name);
+
+    // Write trie level 0 entry 0, which the reset value of TABLE_SELECT names
+    // A command taken again after the reset would write it with the cleared
+    // staging registers, so each episode reads it back.
+    stim.write_trie(0, 0, {6'h2A, $urandom});
+    run_ops();
+    master_follows_port_reset = 1;
+    for (int target = 0; target < 4; target++)
+      for (int write = 1; write >= 0; write--)
+        foreach (offsets[o])
+          for (int length = 1; length <= 3; length++)
+            command_at_reset(control, target, write, offsets[o], length);
+    master_follows_port_reset = 0;
   endtask
 
   // Read the readback registers, which must read 0 after either reset
@@ -2912,6 +3260,8 @@ module ulcl_tb;
       staged[i] = '0;
     if (test_name == "workload")
       cycle_limit = 16000;
+    if (test_name == "core_reset" || test_name == "ctl_reset")
+      cycle_limit = 60000;
 
     power_up(test_name == "reset_order" ? 2 : 0);
     stim.expect_read(REG_ID, ID_VALUE, '1, "ID");

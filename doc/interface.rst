@@ -542,6 +542,12 @@ constraints, and they rise only on a ``ctl_clk`` edge. A ``ctl_clk_out`` edge
 one cycle after that fall (Q = R+2 or C+2 below) may therefore see the old
 value at the master.
 
+A write whose AW and W were both taken still takes effect on the edge that
+section AXI4-Lite handshakes gives, also when a reset holds ``bvalid`` low at
+the port on that edge. The tables below call that edge the one that raises its
+``bvalid``. A write whose last handshake is at R or C can so take effect at
+R+2 or C+2.
+
 Core reset
 ----------
 

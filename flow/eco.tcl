@@ -27,8 +27,10 @@
 #
 #   fix         slow corner, functional constraints: swaps the RVT and LVT
 #               cells of register paths under 20 ps of setup slack to SLVT in
-#               place, splits each clock leaf whose farthest register clock
-#               pin is over 55 ps of slew, then repair_design and
+#               place, gives the launching register of a path still under
+#               10 ps the SDFHx4 in SLVT, splits each clock leaf whose
+#               farthest register clock pin is over 55 ps of slew, then
+#               repair_design and
 #               repair_timing -setup by sizing alone; lists the nets on paths
 #               under ULCL_ECO_SETUP_GUARD ps of setup slack (the guard)
 #   hold_func, hold_shift  as in the ECO, with the guarded nets marked
@@ -578,6 +580,71 @@ proc ulcl_vt_swap {margin limit} {
     worst setup [format %.1f [worst_slack -max]] ps"
 }
 
+# Setup by a stronger launching register, after the threshold swap: a
+# register path still under $margin ps that starts at a scan flip-flop of
+# drive 1 to 3 takes SDFHx4 in SLVT for its launching register. The flip-flop
+# keeps its place in this session, so its nets keep their extraction here;
+# the legalization at the end of the step moves it by the 0.32 um of width
+# at most, and its nets are routed again. In run release-1.7 the output
+# paths from u_rewrite.read_select[0] (SDFHx1 in LVT, 248.6 ps of slew into
+# 19.6 fF) read -109.0 ps at SS on the ECO's database and -81.6 ps after the
+# threshold swap, and the platform's dont-use list keeps repair_timing off
+# every scan flip-flop. SDFHx4 in SLVT at that register alone read them at
+# +3.2 ps on the ECO's database.
+proc ulcl_launch_upsize {margin limit} {
+  set db [ord::get_db]
+  set strong [$db findMaster SDFHx4_ASAP7_75t_SL]
+  if {$strong eq "NULL"} {
+    error "ULCL ECO fix: no SDFHx4_ASAP7_75t_SL"
+  }
+  set outputs [dict create]
+  foreach pin [all_registers -output_pins] {
+    dict set outputs [get_full_name $pin] 1
+  }
+  # endpoint names first: a swap invalidates the path ends found before it
+  set names {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+    lappend names [get_full_name [$end pin]]
+  }
+  set upsized {}
+  foreach to $names {
+    set pin [sta::get_port_pin_error pin $to]
+    set end [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$end eq ""} {
+      error "ULCL ECO fix: no path to $to"
+    }
+    set slack [expr {[$end slack] * 1e12}]
+    if {$slack >= $margin} {
+      continue
+    }
+    set start NULL
+    foreach point [lrange [[$end path] pins] 1 end] {
+      if {[$point is_top_level_port]} {
+        break
+      }
+      if {[dict exists $outputs [get_full_name $point]]} {
+        set start [sta::sta_to_db_inst [$point instance]]
+        break
+      }
+    }
+    if {$start eq "NULL"} {
+      continue
+    }
+    set old [[$start getMaster] getName]
+    if {![regexp {^SDFHx[123]_ASAP7_75t_(R|L|SL)$} $old]} {
+      continue
+    }
+    $start swapMaster $strong
+    lappend upsized $start
+    set now [expr {[[lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] slack] * 1e12}]
+    puts "ULCL ECO fix: $to at [format %.1f $slack] ps: launching register [$start getName] from $old to SDFHx4_ASAP7_75t_SL, now [format %.1f $now] ps"
+    if {[llength $upsized] > $limit} {
+      error "ULCL ECO fix: over $limit launching registers upsized"
+    }
+  }
+  puts "ULCL ECO fix: [llength $upsized] launching registers upsized, worst setup [format %.1f [worst_slack -max]] ps"
+}
+
 # Clock balance on the routed extraction: the latency tree is balanced on
 # placement estimates, and the routed extraction of run release-1.5 moved its
 # branches against them by 7.5 ps (standard deviation, largest 23 ps), which
@@ -848,6 +915,7 @@ if {$step eq "clock"} {
   ulcl_clock_spread "after the pads (their nets without parasitics)"
 } elseif {$step eq "fix"} {
   ulcl_vt_swap 20.0 200
+  ulcl_launch_upsize 10.0 40
   ulcl_split_leaves 55.0
   ulcl_slew_repeaters 300
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 1000 -verbose

@@ -518,3 +518,15 @@ run reaches global and detailed routing. Area is the design area (macros and sta
        second, after DRT-1231); sign-off routing, drc and lvs pass
      - not read
      - `release-1.6 <release-1.6.rst>`_
+   * - release-1.7a
+     - 0fc51e5 (GTP-U E flag, table commands at a reset, the table port's
+       word gate, ``scan_en`` timed in ``shift``), clean clone, 14 threads
+     - fix round's route, second attempt after DRT-1231; stopped there
+     - -109.0 (ECO's final database, SS, ``hdr_out_delta[4]``); -30.0 in
+       the fix step's session
+     - not read
+     - +14.9 in the fix round's hold steps (FF, both modes)
+     - 0
+     - 0 after detailed routing and after the ECO route (one attempt)
+     - not read
+     - `release-1.7a <release-1.7a.rst>`_

@@ -8,8 +8,8 @@ session lookup on the west and egress encapsulation on the east. The outline
 was fixed at RTL freeze, commit 35eb53c. Signals use M1 to M7 inside the
 block, and M8 and M9 carry its power mesh, so you must not route top-level
 signals over it on M8 or M9. The ports and their behaviour are specified in
-the ULCL slice interface. The block is signed off in run release-1.6
-(release 1.6, commit eb58955); what it leaves open is under Known limits.
+the ULCL slice interface. The block is signed off in run release-1.7
+(release 1.7, commit 5c2e809); what it leaves open is under Known limits.
 
 
 Ports and budgets
@@ -53,7 +53,7 @@ Pin order
 The pin order below is offered to the chip top and has not yet been accepted.
 The exact coordinates of every pin are in the pin table delivered with the
 block (``make pin-table``, committed as doc/pin_table.txt from the final
-database of run release-1.6, the same pins as release-1.3's). Both header
+database of run release-1.7, the same pins as release-1.3's). Both header
 edges have the same order from south to north, so session lookup and egress
 can route to the block without crossings:
 
@@ -105,9 +105,9 @@ re-time the bus on ``core_clk``. The master may use 1,000 ps from a
 ``ctl_clk_out`` edge at the pin to deliver an input to the block pin, and the
 block delivers its outputs within 1,000 ps of that edge.
 
-In run release-1.6 ``ctl_clk_out`` leaves its pin 278.4 ps after ``core_clk``
-at SS (215.5 ps at TT, 181.3 ps at FF), and the ``ctl_clk`` registers are
-clocked at 299.5 ps on average at SS (243.0 ps at TT, 213.6 ps at FF).
+In run release-1.7 ``ctl_clk_out`` leaves its pin 274.1 ps after ``core_clk``
+at SS (211.4 ps at TT, 177.3 ps at FF), and the ``ctl_clk`` registers are
+clocked at 305.9 ps on average at SS (248.0 ps at TT, 218.0 ps at FF).
 
 ``ctl_clk_out`` stops while a core reset is in effect and restarts two
 ``core_clk`` edges after the reset ends. In the ``shift`` mode ``scan_en``
@@ -160,7 +160,7 @@ Power
 =====
 
 The block power pins, VDD and VSS, are the block's M9 straps (20 of each in
-run release-1.6). Connect them from the top-level mesh over the whole block, not at
+run release-1.7). Connect them from the top-level mesh over the whole block, not at
 its edges only, because the block's IR drop is judged with every M9 pin held
 at the supply.
 
@@ -184,7 +184,7 @@ The specification limits static IR drop to 3% per rail, and the drop of the
 top-level grid adds to the drop inside the block. The block is planned to take
 at most 2% from its M9 pins to the farthest cell, which leaves 1% for the
 top-level grid from the supply to those pins. The block drop in run
-release-1.6 is 1.88% on VDD and 1.86% on VSS, on the final database with
+release-1.7 is 1.73% on VDD and 1.86% on VSS, on the final database with
 the workload's activity (sign-off ``ir``), within the 2% planned for the
 block (release 1.3 had 2.15% on VSS). The IR
 assumption for the macros is 5 mW for each ``fakeram7_2048x39`` and 3 mW for
@@ -220,7 +220,7 @@ the AXI4-Lite budgets of the functional mode kept. The AXI4-Lite master still
 runs on ``ctl_clk_out``.
 
 In the models ``ctl_clk_out`` is an output with an arc from ``core_clk``
-(270 ps to its rising edge at SS with a 5.76 fF load in run release-1.6), not a clock. You must
+(266 ps to its rising edge at SS with a 5.76 fF load in run release-1.7), not a clock. You must
 define it as a generated clock at the block pin, divided by 2 from
 ``core_clk`` with edges 1, 2 and 5, and time the AXI4-Lite paths over two
 ``core_clk`` cycles. The block samples its
@@ -252,41 +252,41 @@ report of the placed design.
 Clock arrivals
 ==============
 
-These are the arrivals of ``core_clk`` in run release-1.6 (release 1.6,
-commit eb58955), in ps after the edge at the ``core_clk`` pin, from ``make
+These are the arrivals of ``core_clk`` in run release-1.7 (release 1.7,
+commit 5c2e809), in ps after the edge at the ``core_clk`` pin, from ``make
 clock-report`` on the final database with its extraction (table written by
 scripts/arrival_table.py from that report). Each SRAM arrival is its clock
 pin plus the macro's own clock latency, which is zero for all three macros,
-because their views give none. The latest core sink is at 335.4 ps at SS
-(270.3 ps at TT, 237.6 ps at FF), the earliest at 263.1 ps.
+because their views give none. The latest core sink is at 328.9 ps at SS
+(265.1 ps at TT, 232.0 ps at FF), the earliest at 259.5 ps.
 
 =======================================  =====  =====  =====
 Sinks                                    SS     TT     FF
 =======================================  =====  =====  =====
-Flip-flops, mean                         289.6  232.1  202.4
-Trie level 0                             287.7  233.1  204.1
-Trie level 1                             289.6  228.6  195.8
-Trie level 2                             288.5  233.8  204.8
-Trie level 3                             276.2  219.3  189.2
-Trie level 4                             265.7  214.0  186.6
-Trie level 5                             273.1  216.9  187.3
-Trie level 6                             268.3  213.8  184.9
-Trie level 7                             292.5  230.3  198.0
-Context                                  268.1  213.7  184.8
-Prefix bank 0                            293.5  232.5  199.6
-Prefix bank 1                            294.5  233.2  200.2
-Prefix bank 2                            296.0  234.8  201.9
-Prefix bank 3                            295.8  234.7  201.8
-Prefix bank 4                            274.9  218.1  188.3
-Prefix bank 5                            275.3  218.4  188.5
-Prefix bank 6                            274.9  218.1  188.2
-Prefix bank 7                            274.1  217.8  188.2
-Template B0                              285.3  231.6  203.9
-Template B1                              285.1  231.5  203.8
-Hold H0                                  273.0  220.9  194.1
-Hold H1                                  270.9  216.3  188.3
-Hold H2                                  302.0  245.0  215.9
-Hold H3                                  294.4  238.5  209.9
+Flip-flops, mean                         289.8  232.0  202.0
+Trie level 0                             285.3  230.7  201.7
+Trie level 1                             286.2  225.5  192.8
+Trie level 2                             285.8  231.2  202.3
+Trie level 3                             260.6  208.4  181.3
+Trie level 4                             261.8  210.1  182.5
+Trie level 5                             261.3  209.1  182.2
+Trie level 6                             284.1  226.1  195.5
+Trie level 7                             285.3  224.2  192.5
+Context                                  289.5  230.6  199.5
+Prefix bank 0                            289.2  228.5  195.8
+Prefix bank 1                            290.1  229.3  196.5
+Prefix bank 2                            291.0  230.2  197.5
+Prefix bank 3                            290.8  230.1  197.4
+Prefix bank 4                            278.6  220.5  190.0
+Prefix bank 5                            279.3  221.1  190.5
+Prefix bank 6                            282.4  224.0  193.5
+Prefix bank 7                            282.3  223.9  193.4
+Template B0                              286.8  232.7  204.9
+Template B1                              287.1  233.0  205.1
+Hold H0                                  297.5  238.2  206.9
+Hold H1                                  297.1  235.3  203.0
+Hold H2                                  302.9  245.9  216.7
+Hold H3                                  295.0  238.8  209.9
 =======================================  =====  =====  =====
 
 The SRAM latencies come from typical-only views, so the SRAM arrivals at SS
@@ -296,17 +296,19 @@ and FF are estimates.
 Idle and full-load power
 ========================
 
-In run release-1.6 the block draws 10.680 mW idle and 78.723 mW at full load
-in its cells, so idle power is 13.57% of full load, within the
-specification's 15%. Both figures are at the TT corner, with the parasitics
-extracted from the final database (the fix round's), and come from ``make
-idle-power``. Their activity is a simulation of the final netlist in two
-bench runs: ``+test=idle`` (2,000 cycles with the clocks running and no
-header or register access) and ``+test=workload`` (400 headers back to back
-during table writes, from the first header offered to the last beat taken).
-The sign-off power check of the same run gives 168.2 mW at TT for the
-workload run, 115.7 mW of it in the SRAMs, whose power is only what their
-views state, so the SRAM share is an estimate.
+In run release-1.7 the standard cells draw 6.771 mW idle and 51.335 mW at
+full load, so idle power is 13.19% of full load, within the specification's
+15% on cell power. The SRAM macros add 2.965 mW idle (the leakage of their
+views) and 26.997 mW at full load, which the ratio leaves out. Both figures
+are at the TT corner, with the parasitics extracted from the final database
+(the fix round's), and come from ``make idle-power``. Their activity is a
+simulation of the final netlist in two bench runs: ``+test=idle`` (2,000
+cycles with the clocks running and no header or register access) and
+``+test=workload`` (400 headers back to back during table writes, from the
+first header offered to the last beat taken). The sign-off power check of
+the same run gives 167.8 mW at TT for the workload run, 115.8 mW of it in
+the SRAMs, whose power is only what their views state, so the SRAM figures
+are estimates.
 
 
 Known limits
@@ -315,7 +317,7 @@ Known limits
 * The scan outputs are not buffered to the 5 fF output load of the
   constraints: ``scan_out[3]``, ``scan_out[1]`` and ``scan_out[0]`` have
   0.414, 0.378 and 0.320 ns of slew at SS in run release-1.3 (not read
-  again in release 1.6, whose scan outputs are driven the same way). They are
+  again in release 1.7, whose scan outputs are driven the same way). They are
   used while shifting at 100 MHz.
 * The SRAM views are typical only. Every figure that rests on them at SS and
   FF is an estimate, among them the timing of paths through the SRAMs and the

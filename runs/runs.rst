@@ -530,3 +530,19 @@ run reaches global and detailed routing. Area is the design area (macros and sta
      - 0 after detailed routing and after the ECO route (one attempt)
      - not read
      - `release-1.7a <release-1.7a.rst>`_
+   * - release-1.7
+     - 5c2e809 (fix step: SDFHx4 in SLVT for the launching register of a
+       path still failing), the clone of release-1.7a with the stages
+       before the ECO kept, 14 threads
+     - sign-off: SIGNOFF PASS (28 passed); every own check passes (clock
+       report: core insertion 328.9 ps, skew 69.4 ps; idle 13.19% on
+       standard cells)
+     - +3.1 (sign-off, func, SS, ``u_table_port.read_attr[14]``)
+     - 0 (sign-off)
+     - +11.0 (sign-off, func and shift, FF); +17.7 at TT, +23.2 at SS;
+       ``scan_en`` +38.4 at FF
+     - 0
+     - 0 after each route (ECO route in one attempt, fix route in its
+       third, after DRT-1231 twice); sign-off routing, drc and lvs pass
+     - not read
+     - `release-1.7 <release-1.7.rst>`_

@@ -9,9 +9,9 @@ with the outer header of that branch, its lengths and IPv4 checksum filled
 in. It is one flat block, `ulcl`, on the ASAP7 PDK at a 1.0 GHz core clock,
 with 23 SRAM macros and an AXI4-Lite control port at 500 MHz.
 
-![Routed design of run release-1.6, each unit in its own colour](runs/release-1.6-routed.png)
+![Routed design of run release-1.7, each unit in its own colour](runs/release-1.7-routed.png)
 
-The picture is the routed design of run release-1.6 (release 1.6), drawn by
+The picture is the routed design of run release-1.7 (release 1.7), drawn by
 `make picture-final`, macros outlined: the trie row along the north edge
 with the context table at its east end, the prefix banks in the south-west,
 the four hold macros in one column on the east edge and the template pair in
@@ -19,123 +19,81 @@ the north-east corner. Cells are coloured by unit: ingress blue, extract
 orange, trie levels green, source match cyan, result store purple, egress
 red, rewrite pink, table port olive, control registers grey, repair, clock
 and fill cells light grey. The congestion picture of the same run is
-runs/release-1.6-congestion.png (1 tile with overflow 1 in the last global
-route pass that reported any; the final global route has none).
+runs/release-1.7-congestion.png (176 tiles with an overflow of 1 each in the
+last global route pass that reported any, pass 5; the final global route has
+none).
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit eb58955 and its records. **The design signs off, and
-every target in the table below is met, core clock insertion delay
-included** (the cell count stays over the specification's estimate, which is
-not a limit):
-run release-1.6, one `make signoff` from a clean checkout of eb58955 with an
-empty build folder and an empty HOME on 14 threads, ends `SIGNOFF PASS ulcl:
-28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-(runs/release-1.6.rst, runs/reports/release-1.6-signoff.txt). No stage was
-resumed or kept, and sign-off compared the project's copy of the locked
-limits (`lock` passes). Setup at SS is met by 7.7 ps (the counter path
-`u_ingress.hdr_valid_s1` to `u_stats.headers_in[31]`), hold by 12.0 ps at
-FF in both modes. Every own check of the same run passes: the
-clock report (core insertion 335.4 ps at SS against 350 ps, skew 72.3 ps,
-control insertion 320.8 ps), scan shift through all sixteen chains, design
-figures (SLVT 3.52% of cells, hold buffers 3.97% of cell area), idle power
-(13.57%), four-state in both reset orders, and the views with their
-read-backs, so `make signoff` ends without an error (3 h 23 min).
+Release 1.7 is commit 5c2e809 and its records. **The design signs off, and
+every target in the table below is met** (the cell count stays over the
+specification's estimate, which is not a limit). Setup at SS is met by
+3.1 ps, hold by 11.0 ps at FF in both modes, and `scan_en` is now timed in
+`shift` (+38.4 ps of hold at FF). Every own check of the same run passes:
+the clock report (core insertion 328.9 ps at SS against 350 ps, skew
+69.4 ps, control insertion 324.7 ps), scan shift through all sixteen chains,
+design figures (SLVT 3.81% of cells, hold buffers 4.40% of cell area), idle
+power on standard cells (13.19%: 6.771 of 51.335 mW), four-state in both reset orders, and the
+views with their read-backs.
 
-Release 1.6 has the clock tree built for latency (section Clock tree for
-latency): the core insertion delay, which release 1.3 missed at 419.9 ps, is
-335.4 ps at the latest sink at SS against 350 ps, with 72.3 ps of
-skew against 80 ps and a control insertion of 320.8 ps against 420 ps. What
-made the run sign off, after runs release-1.6a to release-1.6d, is the fix
-round of commit eb58955: its setup repair resizes only, and hold repair at
-FF follows it with the nets of paths under 100 ps of setup slack at SS kept
-out of reach (section Build and test, `make fix`; trial guard-1 in
-runs/fix-guard.rst). Later commits change records and documents only.
-signoff/pending is empty.
+Run release-1.7 is `make signoff NUM_CORES=14` of commit 5c2e809 in the
+clone of run release-1.7a, a clean checkout of 0fc51e5 with an empty build
+folder and an empty HOME that was stopped in the fix round
+(runs/release-1.7a.rst). 5c2e809 changes only the fix step (flow/eco.tcl),
+so the flow's stages up to the routed database were current and kept, and
+the ECO (whose inputs include flow/eco.tcl), the fix round, the whole
+sign-off and every own check ran again (runs/release-1.7.rst,
+runs/reports/release-1.7-signoff.txt). It ends `SIGNOFF PASS ulcl: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+sign-off compared the project's copy of the locked limits (`lock` passes),
+and `make signoff` ended without an error. It is not a run from a clean
+checkout: the base stages come from release-1.7a's clean run of 0fc51e5,
+whose design inputs are those of 5c2e809.
 
-Release 1.3 (commit 573c34c, run release-1.3) was the signed-off release
-before it, with the insertion delay as its one listed miss; it stays
-buildable from its own commit. On main, `CLOCK_TREE=htree` builds release
-1.3's tree, but main's ECO and fix round differ from 573c34c's and that
-combination has not been run.
+Against release 1.6, release 1.7 changes:
+
+- **GTP-U**: byte 11 is a next extension type only when E is set (ULCL slice
+  interface, section Outer header; 3GPP TS 29.281, clause 5.1). Release 1.6
+  dropped a G-PDU with S or PN, E = 0 and a non-zero byte 11 for PARSE.
+- **Table commands at a reset**: a TABLE_COMMAND write that takes effect at
+  R, R+1 or C+1 completes, as the interface's reset tables state. Release
+  1.6 lost it. The bench's `families`, `core_reset` and `ctl_reset` runs
+  test both changes and fail on release 1.6's RTL.
+- **scan_en** is timed in the `shift` mode against its 400 ps input budget
+  with a 0 ps minimum (release 1.6 held it by case analysis in both modes,
+  so no sign-off mode timed it), and the ECO's `hold_shift` step repairs it.
+- **Idle power** is judged on standard cells, the SRAM macros left out of
+  both runs, and the table port's command word (546 flip-flops) has a clock
+  gate of its own.
+- **The fix step** gives the launching register of a register path still
+  under 10 ps of setup slack after its threshold swap the SDFHx4 in SLVT.
+  In run release-1.7a the east outputs read -109.0 ps at SS on the ECO's
+  database, all from one SDFHx1 register, which no repair step may resize.
+
+Release 1.6 (commit eb58955, run release-1.6) was the signed-off release
+before it and stays buildable from its own commit. Release 1.3 (573c34c)
+holds release 1.3's H-tree; on main `CLOCK_TREE=htree` builds that tree,
+but main's ECO and fix round differ from 573c34c's and that combination has
+not been run.
 
 ## Clock tree for latency
 
-Release 1.6 meets the core insertion delay that release 1.3 missed.
 `flow/clock_tree_latency.tcl` reaches a node buffer in the middle of every
 tile along the trunk, the band and the tile column, buffered by wire length,
-with the trunk, band and spines three times as wide, taps only where a tile has
-more than six branch roots, one leaf level under each gate clone and pads
-for balance (ULCL slice design specification, section Clock tree, with its
-latency budget; design review rows DR-30 to DR-37). At global route it puts
-the latest core sink at 320.2 ps at SS against 450.9 ps for release 1.3's
-tree, with a spread of 65.7 ps (trials tree-21 to tree-33,
-runs/tree-latency.rst; `make tree-trial TREE_TCL=flow/clock_tree_latency.tcl`).
-
-Run release-1.5, a clean `make signoff` of a commit that made this tree the
-flow's (ebf96e3, not on main), was stopped in the ECO route and is not a
-release (runs/release-1.5.rst). On its routed and extracted database the
-core insertion delay is 334.9 ps at SS (control 321.0 ps), which meets
-350 ps, the port registers lie within 36.4 ps of the mean, clock slew at TT
-is 54.3 ps at worst, static IR drop is 2.00% and idle power 13.48%. Three
-faults stopped it. Setup missed by 503 ps on the gate clones' enables (one
-inverter drove the enables of 30 egress clones, with 2.0 ns of slew at the
-far pins). The rule of twice the width broke the kit's rule against even
-multiples of the minimum width on M6 (six DRC markers, rule M6.W.3). And the
-spread is 81.2 ps, 1.2 ps over the 80 ps skew target, because branches
-left unpadded at 15 to 17 ps ahead of the mean came out up to 32 ps ahead
-after routing. On main the tree script now buffers the enables, takes three
-times the width, and pads every branch from 12 ps ahead of the mean (trials
-tree-29, tree-30 and tree-32), and the ECO starts with a step `clock` that
-pads, on the routed extraction at SS, every clock gate whose earliest sink
-comes more than 70 ps before the latest core sink (trial clock-1 on
-release-1.5's routed database: spread 81.2 ps before, 72.5 ps after with
-the pads' nets by their pins). Since commit 9f02f51 `make signoff` builds
-this tree by default; release 1.6 is its first release.
-
-Two runs of the default flow followed (runs/release-1.6a.rst,
-runs/release-1.6b.rst):
-
-- **release-1.6a**, a clean `make signoff` of 9f02f51 on 14 threads, ended
-  `SIGNOFF FAIL` on grid, ir, routing and slack. The project's clock report
-  on its final database passed every clock target: core insertion 330.5 ps
-  and skew 67.9 ps at SS, control insertion 321.4 ps. The faults:
-  - the ECO pads' supplies were left unconnected (fixed in 0aba324);
-  - the wide rule's twice the spacing missed the LEF's 72 nm beside wide
-    wires at 31 places (bc94552 takes three times the spacing);
-  - the ECO's hold step timed the input ports from a reference register
-    15.4 ps later at FF than sign-off's, since it read the flow's written
-    constraints (bc94552 reads the source constraints after the
-    extraction), and one input path missed hold by 3.7 ps at FF.
-- **release-1.6b**, bc94552 resumed in the same clone from placement on 14
-  threads, ended `SIGNOFF FAIL` on slack (hold -14.4 ps at FF,
-  37 endpoints, on input paths) and routing (3 spacing gaps beside the wide
-  nets). grid, ir, drc and clocks passed. Its ECO route rerouted the wide
-  clock nets (`clk_band_east_net` from 1,782 to 3,720 ohm), which moved the
-  latest core sink from 334.6 ps on the routed base database to 355.3 ps
-  and the skew to 89.5 ps, and the input paths lost their hold margin.
-- **release-1.6c**, a clean `make signoff` of 5918d5f on 14 threads (2 h 19
-  min to the end of sign-off), holds the tree's wires through the ECO and
-  fix routes (flow/clock_wires.tcl, trial wires-1 in runs/eco-wires.rst):
-  0 held clock nets changed in either route, all seven wide nets as the base
-  route laid them, no spacing marker beside them. It ended `SIGNOFF FAIL` on
-  slack alone, 27 checks passed (routing, drc, clocks, ir, lvs among them):
-  setup -2.3 ps at SS on the counter path to `u_stats.headers_in[31]` and
-  hold -1.9 ps at FF on `scan_in[10]`, one endpoint each, both made by the
-  fix round. The project's clock report on its final database passes every
-  clock target: core insertion 335.6 ps at SS, skew 72.6 ps, control
-  insertion 320.9 ps (runs/release-1.6c.rst).
-- **release-1.6d**, e76dd9c resumed in that clone from the ECO, let the fix
-  step resize only and repaired hold after it. Hold passed, but the hold
-  step put a 69 ps hold buffer on the counter path, which it times at FF
-  alone, and setup missed by 51.5 ps (runs/release-1.6d.rst).
-- **release-1.6**, a clean `make signoff` of eb58955 on 14 threads, keeps
-  the sizing-only setup repair and the hold steps after it, and keeps the
-  hold steps off every net on a path under 100 ps of setup slack at SS.
-  It ends `SIGNOFF PASS`: setup +7.7 ps at SS on the counter path, hold
-  +12.0 ps at FF, `scan_in[10]` +19.6 ps. The clock report passes: core
-  insertion 335.4 ps, skew 72.3 ps, control 320.8 ps
-  (runs/release-1.6.rst).
+with the trunk, band and spines three times as wide, taps only where a tile
+has more than six branch roots, one leaf level under each gate clone and
+pads for balance (ULCL slice design specification, section Clock tree, with
+its latency budget; design review rows DR-30 to DR-37). The ECO's `clock`
+step then pads, on the routed extraction at SS, every clock gate whose
+earliest sink comes more than 70 ps before the latest core sink, and the ECO
+and fix routes hold the tree's wires (flow/clock_wires.tcl). In run
+release-1.7 the core insertion delay is 328.9 ps at the latest sink at SS
+against 350 ps, with 69.4 ps of skew against 80 ps and a control insertion
+of 324.7 ps against 420 ps. Release 1.3's H-tree (flow/clock_tree.tcl,
+`CLOCK_TREE=htree`) missed the insertion at 419.9 ps. The trials at global
+route (tree-21 to tree-33, runs/tree-latency.rst, `make tree-trial`) and the
+runs that led to this tree's first signed-off release (release-1.5 and
+release-1.6a to release-1.6) have their records in runs/.
 
 ## Targets
 
@@ -144,38 +102,29 @@ ULCL slice design specification).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.6, eb58955 | met |
-| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.6, eb58955 | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | +7.7 ps (`u_ingress.hdr_valid_s1` to `u_stats.headers_in[31]`), +21.0 ps to an output (`hdr_out_data[377]`), +24.7 ps from an input (`hdr_in_data[2]`) | release-1.6, eb58955 | met |
-| Hold, 10 ps, both modes | slack not negative | +12.0 ps at FF, +22.4 ps at TT, +28.3 ps at SS in `func`; +12.0, +22.4 and +28.7 ps in `shift` | release-1.6, eb58955 | met |
-| Cells | about 48,000 (estimate) | 84,416 synthesized, 94,661 logic cells in the final database (design figures) | release-1.6, eb58955 | over the estimate, see below |
-| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.6, eb58955 | met |
-| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0 (one attempt) and fix route 0 (second attempt, after DRT-1231), sign-off routing, drc and lvs pass | release-1.6, eb58955 | met |
-| SLVT share | at most 32% of cells | 3.52% by count (3,331 cells), 3.51% by area | release-1.6, eb58955 | met |
-| Hold buffers | under 10% of cell area | 3.97% (544.8 um2), 7,473 cells | release-1.6, eb58955 | met |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (26,747 um on M7), M8 and M9 straps | release-1.6, eb58955 | met |
-| Core skew | 80 ps with macro latency | 72.3 ps at SS, SRAM clock pins 36.3 ps (the SRAM views give no internal latency, so zero is counted); sign-off's clock skew 65.3 ps | release-1.6, eb58955 | met |
-| Insertion delay | 350 ps core, 420 ps control | 335.4 ps core at the latest sink, 320.8 ps control at SS (`make clock-report`); release 1.3 had 419.9 ps core | release-1.6, eb58955 | met |
-| Idle power | at most 15% of full load | 13.57% (10.680 of 78.723 mW, TT, extracted) | release-1.6, eb58955 | met |
-| Static IR drop | at most 3% per rail | 1.88% VDD, 1.86% VSS | release-1.6, eb58955 | met |
-| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.306, 0.290 and 0.295 ns); every port buffered | release-1.6, eb58955 | met |
-| Port register skew | at most 50 ps (sign-off clocks) | 30.2 ps `core_clk`, 23.8 ps `ctl_clk` at SS | release-1.6, eb58955 | met |
-| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,103 pins over, worst 34.8 ps | release-1.6, eb58955 | met |
-| Full-load power | (reported) | 168.2 mW at TT (sign-off power, workload run) | release-1.6, eb58955 | reported |
+| Header interval, workload | at most 2.0 cycles | 2.00 (sign-off bench) | release-1.7, 5c2e809 | met |
+| Beat 0 in to last beat out | at most 19 cycles | 18 (sign-off bench) | release-1.7, 5c2e809 | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack not negative | +3.1 ps (`u_table_port.read_word[41]` to `u_table_port.read_attr[14]`), +26.6 ps to an output (`hdr_out_data[378]`), +37.4 ps from an input (`hdr_out_ready`), +31.6 ps on the counter path to `u_stats.headers_in[31]` | release-1.7, 5c2e809 | met |
+| Hold, 10 ps, both modes | slack not negative | +11.0 ps at FF, +17.7 ps at TT, +23.5 ps at SS in `func`; +11.0, +17.7 and +23.2 ps in `shift`, where `scan_en` is timed (+38.4 ps at FF) | release-1.7, 5c2e809 | met |
+| Cells | about 48,000 (estimate) | 84,191 synthesized (sign-off's count), 95,359 logic cells in the final database (design figures) | release-1.7, 5c2e809 | over the estimate, see below |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.7, 5c2e809 | met |
+| Routing | no overflow, no DRC | global route 0 overflow, detailed route 0 violations, ECO route 0 (one attempt) and fix route 0 (third attempt, after DRT-1231 twice), sign-off routing, drc and lvs pass | release-1.7, 5c2e809 | met |
+| SLVT share | at most 32% of cells | 3.81% by count (3,636 cells), 3.85% by area | release-1.7, 5c2e809 | met |
+| Hold buffers | under 10% of cell area | 4.40% (606.5 um2), 8,320 cells | release-1.7, 5c2e809 | met |
+| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 signals (23,535 um on M7), M8 and M9 straps | release-1.7, 5c2e809 | met |
+| Core skew | 80 ps with macro latency | 69.4 ps at SS, SRAM clock pins 42.3 ps (the SRAM views give no internal latency, so zero is counted); sign-off's clock skew 63.5 ps | release-1.7, 5c2e809 | met |
+| Insertion delay | 350 ps core, 420 ps control | 328.9 ps core at the latest sink, 324.7 ps control at SS (`make clock-report`); release 1.3 had 419.9 ps core | release-1.7, 5c2e809 | met |
+| Idle power | at most 15% of full load | 13.19% on standard cells (6.771 of 51.335 mW, TT, extracted; the SRAM macros add 2.965 and 26.997 mW) | release-1.7, 5c2e809 | met |
+| Static IR drop | at most 3% per rail | 1.73% VDD, 1.86% VSS | release-1.7, 5c2e809 | met |
+| Slew | at most 0.32 ns (the Liberty limit), a buffer at each port | 0 pins over at SS, TT and FF in both modes (worst 0.298, 0.291 and 0.301 ns); every port buffered | release-1.7, 5c2e809 | met |
+| Port register skew | at most 50 ps (sign-off clocks) | 33.5 ps `core_clk`, 32.0 ps `ctl_clk` at SS | release-1.7, 5c2e809 | met |
+| Clock slew at registers | at most 60 ps at TT (sign-off clocks) | 0 of 16,105 pins over, worst 49.2 ps | release-1.7, 5c2e809 | met |
+| Full-load power | (reported) | 167.8 mW at TT (sign-off power, workload run; 115.8 mW of it in the SRAMs, an estimate from their views) | release-1.7, 5c2e809 | reported |
 
-Release 1.0 (commit 42fdc27, runs/release-1.0.rst) missed skew by 138 ps,
-because one tap net of its H-tree crossed a trie macro and was routed round
-the trie row. Release 1.1 builds the clock tree by region of tile and macro
-channel, runs the H-tree's horizontal splits in the band between the prefix
-banks and the trie row, and routes the tree nets on M6 and M7 (run record
-Clock tree redesign, trials tree-12 to tree-20). Skew fell from 218.3 to
-64.0 ps, the port register skew from 132.0 to 26.1 ps, setup from -228.2 to
--9.5 ps, and hold is met. The gated hold staging register (0fa58d4) took
-idle power from 15.30% to 14.17%.
-
-The synthesized design is 84,575 cells at `SHIFT_REACH` 64, and no reach in
-the accepted range of 48 to 96 comes near the 48,000 estimate (84,221 at 48,
-86,206 at 96, runs synth-48 and synth-96, before commit 04837c7). The
+The synthesized design is 84,191 cells at `SHIFT_REACH` 64 (run
+release-1.7, sign-off's count), and no reach in the accepted range of 48 to 96 comes near the
+48,000 estimate (84,221 at 48, 86,206 at 96, runs synth-48 and synth-96,
+before commit 04837c7). The
 storage (result store, output queue, template attribute copy, table
 staging) dominates, and ASAP7 has no flip-flop with an enable. The reach
 stays at 64, the smallest that loses no valid header. The run record "Shift
@@ -193,7 +142,7 @@ and every flip-flop at its scan size, and the outline is fixed: the flow
 takes it from `ULCL_FROZEN_CORE` in flow/config.mk and prints the outline
 that the current netlist would give beside it.
 
-| Outline | Width (um) | Height (um) | Area (um2) |
+| Outline | 3:2 at 53% | core 424.008 x 282.690 um, die 428.328 x 287.010 um (122,934.4 um2), frozen at 35eb53c | release-1.7, 5c2e809 | met |
 |---|---|---|---|
 | Core | 424.008 | 282.690 | 119,862.8 |
 | Die, 2.16 um margin | 428.328 | 287.010 | 122,934.4 |
@@ -233,12 +182,33 @@ Changes after the freeze, each with its reason:
   so the data are the same. Bench, coverage, mutants (survivors unchanged)
   and the four-state check pass.
 
+- Commit 030ba18 mends two faults that the bench's new tests show. The
+  extract unit took GTP-U byte 11 as a next extension type whenever S or PN
+  was set, so a G-PDU with E = 0 and a non-zero byte 11 was dropped for
+  PARSE (3GPP TS 29.281, clause 5.1: with E = 0 the field is not
+  interpreted). And a TABLE_COMMAND write that took effect at R, R+1 or C+1
+  was lost, against the interface's reset tables: the table port now still
+  copies a request in the first cycle of the control reset, counts the copy
+  as a running commit, and the table port's reset waits until `rst` has
+  been high for an edge. The `families`, `core_reset` and `ctl_reset` runs
+  fail on the RTL before this commit (commit 4e9807b gives the failing
+  lines) and pass after it.
+
+- Commit d5feacf puts the table port's command word (`tp_wdata` and
+  `tp_template_attr`, 546 flip-flops) behind a clock gate of its own,
+  `u_table_port.u_word_gate`, open only on the edges that load it. Idle
+  power is judged on standard cells from this release on (`make
+  idle-power` subtracts the SRAM macros in both runs), and the word was a
+  quarter of the flip-flops left on the ungated clock. The function is the
+  same; the bench, coverage, mutants (survivors unchanged) and the
+  four-state check pass.
+
 ## Signed off, closed and open
 
-Signed off: release 1.6 (commit eb58955), run release-1.6, `SIGNOFF PASS`
-from one `make signoff` from a clean checkout, with every own check passing.
-The targets table above gives its figures. Release 1.3 (573c34c) was the
-release before it.
+Signed off: release 1.7 (commit 5c2e809), run release-1.7, `SIGNOFF PASS`
+with every own check passing, from `make signoff` resumed after the base
+stages of a clean checkout (section Release 1.7). The targets table above
+gives its figures. Release 1.6 (eb58955) was the release before it.
 
 Closed: the specification and interface (doc/), the review table, the full
 RTL with all 23 macros at size, the self-checking testbench and reference
@@ -249,33 +219,43 @@ input, the `core_clk` tree built for latency
 (flow/clock_tree_latency.tcl), global and detailed routing without overflow
 or violations, the ECO on the routed database and the fix round on its
 extraction, fill, GDS and the hand-off views, all rebuilt by `make
-signoff`. In release-1.6 all 28 sign-off checks that apply pass, among them
-slack (setup and hold in both modes at SS, TT and FF), gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-corners, parasitics, electrical (slew) and clocks (clock slew 34.8 ps at
-worst, port registers within 30.2 ps). The scan shift simulation through all sixteen chains, the
-hold buffer and SLVT figures, the views with their read-backs, the clock
-report (insertion, skew and SRAM skew), idle power (13.57%) and the
-four-state reset check in both orders pass in the same run.
+signoff`. In release-1.7 all 28 sign-off checks that apply pass, among them
+slack (setup and hold in both modes at SS, TT and FF, `scan_en` timed in
+`shift`), gatesim, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, power, ir, drc, lvs, corners, parasitics, electrical (slew)
+and clocks (clock slew 49.2 ps at worst, port registers within 33.5 ps).
+The scan shift simulation through all sixteen chains, the hold buffer and
+SLVT figures, the views with their read-backs, the clock report (insertion,
+skew and SRAM skew), idle power on standard cells (13.19%: 6.771 of 51.335 mW) and the four-state
+reset check in both orders pass in the same run.
 
-Open (signoff/pending is empty; runs/release-1.6.rst has the figures):
+Open (signoff/pending is empty; runs/release-1.7.rst has the figures):
 
-- The fix route stopped once on DRT-1231 in release-1.6, at
-  `u_result_store.inner_len[45][10]/SE` (as in release-1.6d and trial
-  guard-1); scripts/eco.sh lists the nets within 3 um of the pin and routes
-  again, which made the fix route 36 minutes in two attempts. The ECO route
-  took one attempt.
-- The fix round's hold steps read the nets that the fix step left without
-  wires by their pins alone. In release-1.6 they saw 170 endpoints under
-  their 15 ps margin at FF and added 160 hold buffers, and left
-  `u_egress.header_branch[1]` at -14.0 ps in the session because its whole
-  path is under the setup guard; sign-off reads that endpoint at +51.3 ps.
-  Keeping the extraction of nets whose pins did not change would make those
-  steps exact; it is not done.
-- The counter path `u_ingress.hdr_valid_s1` to `u_stats.headers_in[31]`
-  (a 32-bit increment, all SLVT) is the worst setup path at 7.7 ps; its
-  cells were upsized in the fix step, and nothing else on it is left to
-  swap.
+- The fix route stopped twice on DRT-1231 in release-1.7, at
+  `u_rewrite.queue_beat0[0][773]/SE` and then at
+  `u_extract.inner_len_s4[9]/SE`; scripts/eco.sh lists the nets within 3 um
+  of each pin and routes again, which made the fix route 61 minutes in
+  three attempts. The ECO route took one attempt.
+- The ECO's own repair steps read the nets that they change by their pins
+  alone. In release-1.7a its setup step read +20.4 ps, and the routed
+  database -109.0 ps at the east outputs, which the fix round then had to
+  recover. The fix round's hold steps read the fix step's changed nets the
+  same way, and left guarded endpoints at +7.8 ps in the session (sign-off:
+  +11.0 ps at FF). Keeping the extraction of nets whose pins did not change
+  would make these steps exact; it is not done.
+- The worst setup path at SS, +3.1 ps, is the table port's template sum
+  (`u_table_port.read_word[41]` to `u_table_port.read_attr[14]`), a
+  one-cycle path on the command word's gated clock. Its logic cells are all
+  SLVT. The fix step upsized the launching register of the path that was
+  worst to that endpoint then (`read_word[10]`), and one endpoint is taken
+  once, so `read_word[41]`, an SDFHx1 in LVT, now launches the worst path.
+- Run release-1.7 kept the base stages of release-1.7a's clean run of
+  0fc51e5; a `make signoff` of 5c2e809 from a clean checkout has not been
+  run. 5c2e809 changes only flow/eco.tcl against 0fc51e5, and the ECO,
+  which reads it, was run again.
+- The table port's word gate (commit d5feacf) is a change of the clock
+  plan after the design review; it is entered in the plan's gate table and
+  in DR-3's fix, and was not given a review of its own.
 - The extraction gives the tree's wide wires the resistance of default-width
   ones (the platform's RC rules); the clock figures count them so, and their
   capacitance at the default width too.
@@ -324,8 +304,10 @@ run --early` on the placed database. These steps run side by side under
 step's output is printed whole when it ends. The flow's own stages stay in
 sequence.
 
-At 143e176 (release 1.6's records) `.ci/run` passed in 803 s in a clean
-clone with an empty HOME on an otherwise idle machine. At 1208933 it passed
+At 5c2e809 (release 1.7) `.ci/run` passed in 1,196 s in a clean clone
+with an empty HOME, at a lower priority beside the ECO of run release-1.7,
+and at 0fc51e5 in 1,184 s beside run release-1.7a. At 143e176 (release 1.6's
+records) it passed in 803 s in the same way on an otherwise idle machine. At 1208933 it passed
 in 893 s (15 minutes) in the same way, and at ffa6b82 in 926 s beside the
 own checks of run release-1.4 and a routing trial on 8 threads. Run one step after another, as up to 6b05fb4, it took 1,271 to
 1,395 s on an otherwise idle machine (ed92ec2, 7f2426b, 6b05fb4).
@@ -344,7 +326,10 @@ even when an earlier one fails, and the target fails if any of them did.
 The final database is the fix round's on the ECO's database (`VARIANT=fix`,
 the default; `VARIANT=eco` takes the ECO's database before the fix round,
 `VARIANT=base` the flow's own). The sign-off run is recorded (`--record`,
-runs/signoff.csv). On 14 threads from a clean checkout of release 1.6 the
+runs/signoff.csv). Run release-1.7, resumed after the base stages, took
+188 minutes (`real 187m48.587s`): the ECO 52 minutes, the fix round 76 (its
+route in three attempts), the sign-off run 28 and the own checks with the
+views 36. On 14 threads from a clean checkout of release 1.6 the
 target took 203 minutes (`real 202m38.774s`) (run release-1.6): synthesis to placement 15 minutes,
 the clock tree with its repair 6, global routing 9, detailed routing 37 with
 a peak of 19.6 GB, fill, final report and GDS 7, the ECO 43 (its route in one
@@ -396,7 +381,11 @@ read as +19.3 ps and with slew misses on nets that the ECO route took round.
 The `fix` step, at SS with the functional constraints, first swaps every
 RVT and LVT cell on a register path under 20 ps of setup slack to its SLVT
 twin in place (same outline and pins, so the nets keep their wires and
-extraction; input paths and hold buffers are left alone), then splits each
+extraction; input paths and hold buffers are left alone), then gives the
+launching register of every register path still under 10 ps the SDFHx4 in
+SLVT (the platform's dont-use list keeps `repair_timing` off scan
+flip-flops; release-1.7a: an SDFHx1 launched the east outputs at -109.0 ps),
+then splits each
 clock leaf whose farthest register clock pin reads over 55 ps of slew (a
 copy of the leaf buffer takes the far group of its flip-flops, so no stage
 is added), then runs `repair_design` and `repair_timing -setup` by sizing
@@ -435,7 +424,7 @@ multicycle of 2 and a hold multicycle of 1), because the timer writes model
 arcs only against clocks defined on input ports. This is a limit of the
 tool's model writer. The models therefore give the AXI4-Lite setup, hold and
 clock-to-output arcs against `core_clk`, and `ctl_clk_out` as an output with
-an arc from `core_clk` (270 ps to its rising edge at SS and 5.76 fF in run release-1.6). At the
+an arc from `core_clk` (266 ps to its rising edge at SS and 5.76 fF in run release-1.7). At the
 top level you must define `ctl_clk_out` as a generated clock at the block
 pin, divided by 2 from `core_clk` with edges 1, 2 and 5, and time the
 AXI4-Lite paths over two `core_clk` cycles, as the integration notes show
